@@ -143,6 +143,7 @@ module talus #(
   logic [15:0]   data_we;
 
   logic          f2_used;
+  logic          f2_single;
   logic          f2_swap;
   logic          f2_enable;
   logic [37:0]   f2_tag;
@@ -185,6 +186,7 @@ module talus #(
     .data_ce        (data_ce),
     .data_we        (data_we),
     .f2_used        (f2_used),
+    .f2_single      (f2_single),
     .f2_swap        (f2_swap),
     .f2_enable      (f2_enable),
     .f2_tag         (f2_tag),
@@ -267,6 +269,7 @@ module talus #(
     .scan_en       (scan_en),
     .flush         (flush),
     .f2_used       (f2_used),
+    .f2_single     (f2_single),
     .f2_swap       (f2_swap),
     .f2_tag        (f2_tag),
     .f2_set        (f2_set),
@@ -291,6 +294,7 @@ module talus #(
     .inval_busy    (inval_busy),
     .parity_errors (parity_errors),
     .f2_used       (f2_used),
+    .f2_single     (f2_single),
     .f2_swap       (f2_swap),
     .f2_tag        (f2_tag),
     .f2_set        (f2_set),

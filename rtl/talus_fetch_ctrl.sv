@@ -30,6 +30,7 @@ module talus_fetch_ctrl (
   output logic [15:0]  data_we,
 
   output logic         f2_used,
+  output logic         f2_single,
   output logic         f2_swap,
   output logic         f2_enable,
   output logic [37:0]  f2_tag,
@@ -44,9 +45,12 @@ module talus_fetch_ctrl (
   logic        fetch_wait;
   logic [25:0] fetch_line;
 
+  logic [1:0]  f2_lines;
   logic [3:0]  in_flight;
-  logic        credit_ok;
+  logic        credit_pair;
+  logic        credit_line;
   logic        issue;
+  logic        single;
   logic [25:0] pair_line;
   logic [25:0] next_line;
   logic [25:0] even_line;
@@ -73,21 +77,28 @@ module talus_fetch_ctrl (
   // ==========================================================================
 
   // Line credit
-  // Both lines of every read still in F2 or W are counted, so lq_free always
-  // leaves room for the pair issued now.
-  assign in_flight = {2'b00, f2_valid, 1'b0} + {3'b000, lp_valid[1]} + {3'b000, lp_valid[0]};
-  assign credit_ok = lq_free >= (in_flight + 4'd2);
+  // Every line of a read still in F2 or W is counted, so lq_free always
+  // leaves room for the lines issued now.
+  assign f2_lines    = {f2_valid && !f2_single, f2_single};
+  assign in_flight   = {2'b00, f2_lines} + {3'b000, lp_valid[1]} + {3'b000, lp_valid[0]};
+  assign credit_pair = lq_free >= (in_flight + 4'd2);
+  assign credit_line = lq_free > in_flight;
 
   // Pair choice
   // A redirect issues without credit because the queue empties on this edge.
+  // With room for one line only, line L is read alone and the next pair
+  // starts at L+1. Waiting for room for two would keep a run of two-line
+  // bundles that straddles the pair reads one line short at every bundle.
   always_comb begin
     pair_line = fetch_line;
     issue     = 1'b0;
+    single    = 1'b0;
     if (flush) begin
       pair_line = redirect_line;
       issue     = !sram_write;
     end else if (fetch_run && !miss_seen && (!fetch_wait || fill_idle)) begin
-      issue     = !sram_write && credit_ok;
+      issue     = !sram_write && credit_line;
+      single    = !credit_pair;
     end
   end
 
@@ -113,7 +124,7 @@ module talus_fetch_ctrl (
   // Next pair, or the missing line to replay from
   always_ff @(posedge clk) begin
     if (issue) begin
-      fetch_line <= pair_line + 26'd2;
+      fetch_line <= single ? next_line : pair_line + 26'd2;
     end else if (flush) begin
       fetch_line <= redirect_line;
     end else if (miss_seen) begin
@@ -125,7 +136,9 @@ module talus_fetch_ctrl (
   // Macro pins
   // ==========================================================================
 
-  // Fill and walk writes take the single port, and the read waits
+  // Fill and walk writes take the single port, and the read waits.
+  // A single-line read still reads both banks and drops line L+1, which keeps
+  // the credit test off the macro enables.
   assign bank_set = sram_write ? {write_set, write_set} : {pair_line[6:1], even_line[6:1]};
   assign tag_ce   = tag_write | {8{issue}};
   assign tag_we   = tag_write;
@@ -139,9 +152,11 @@ module talus_fetch_ctrl (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       f2_valid  <= 1'b0;
+      f2_single <= 1'b0;
       f2_enable <= 1'b0;
     end else begin
       f2_valid  <= issue;
+      f2_single <= issue && single;
       f2_enable <= cache_enable;
     end
   end

@@ -9,6 +9,7 @@ module talus_line_pair (
   input  logic          flush,
 
   input  logic          f2_used,
+  input  logic          f2_single,
   input  logic          f2_swap,
   input  logic [37:0]   f2_tag,
   input  logic [11:0]   f2_set,
@@ -78,7 +79,7 @@ module talus_line_pair (
     if (core_reset) begin
       lp_valid_q <= 2'b00;
     end else begin
-      lp_valid_q <= {f2_used && line_hit[0] && line_hit[1], f2_used && line_hit[0]};
+      lp_valid_q <= {f2_used && !f2_single && line_hit[0] && line_hit[1], f2_used && line_hit[0]};
     end
   end
 

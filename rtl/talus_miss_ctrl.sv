@@ -13,6 +13,7 @@ module talus_miss_ctrl (
   output logic [1:0]   parity_errors,
 
   input  logic         f2_used,
+  input  logic         f2_single,
   input  logic         f2_swap,
   input  logic [37:0]  f2_tag,
   input  logic [11:0]  f2_set,
@@ -91,8 +92,8 @@ module talus_miss_ctrl (
     assign bank_error[bank] = |way_error[4*bank +: 4];
   end
 
-  // A missing line 0 makes line 1 irrelevant
-  assign pair_missed = f2_used && !(line_hit[0] && line_hit[1]);
+  // Line 1 counts only in a pair read and behind a present line 0
+  assign pair_missed = f2_used && !(line_hit[0] && (line_hit[1] || f2_single));
   assign miss_bank   = line_hit[0] ? !f2_swap : f2_swap;
 
   always_ff @(posedge clk) begin
@@ -121,7 +122,7 @@ module talus_miss_ctrl (
       hit_error <= 2'b00;
     end else begin
       hit_error[0] <= f2_used && line_hit[0] && line_error[0];
-      hit_error[1] <= f2_used && line_hit[0] && line_hit[1] && line_error[1];
+      hit_error[1] <= f2_used && !f2_single && line_hit[0] && line_hit[1] && line_error[1];
     end
   end
 

@@ -48,6 +48,7 @@ var
 
   -- F2
   read_valid  : boolean;
+  read_single : boolean;
   read_line   : line_t;
   read_result : array [pair_t] of read_result_t;
 
@@ -163,6 +164,7 @@ end;
 procedure clear_read();
 begin
   read_valid := false;
+  read_single := false;
   undefine read_line;
   for i : pair_t do
     undefine read_result[i];
@@ -254,8 +256,9 @@ var
   missing     : line_t;
   missing_at  : pair_t;
   requested   : boolean;
-  in_flight   : 0..3;
+  in_flight   : 0..4;
   issue       : boolean;
+  single      : boolean;
   free        : count_t;
   present     : array [pair_t] of boolean;
   good        : array [pair_t] of boolean;
@@ -263,12 +266,17 @@ var
 begin
   flush := redirect_valid;
   free := QUEUE_SIZE - queue_count;
-  in_flight := 1;
+  in_flight := 0;
   if read_valid then
     in_flight := in_flight + 1;
+    if !read_single then
+      in_flight := in_flight + 1;
+    end;
   end;
-  if pair_present[0] then
-    in_flight := in_flight + 1;
+  for i : pair_t do
+    if pair_present[i] then
+      in_flight := in_flight + 1;
+    end;
   end;
   port_busy := walk_running | (fill_enabled & (victim_write | refill_held));
   walk_busy := walk_pending | walk_running;
@@ -306,7 +314,7 @@ begin
         good[i] := false;
       end;
     end;
-    present[1] := present[1] & present[0];
+    present[1] := present[1] & present[0] & !read_single;
 
     for i : pair_t do
       pair_present[i] := present[i];
@@ -316,7 +324,7 @@ begin
       pair_line := read_line;
     end;
 
-    if !present[1] then
+    if !present[0] | (!read_single & !present[1]) then
       miss_found := true;
       if present[0] then
         missing_at := 1;
@@ -353,20 +361,28 @@ begin
     queue_count := 0;
   end;
 
-  -- F1: issue a pair read on credit from the registered counts
+  -- F1: issue a read on credit from the registered counts, a pair with
+  -- room for two lines and line L alone with room for one
   issue := fetch_mode = FETCH_RUN & !miss_found & !port_busy & !walk_busy;
+  single := false;
   if !flush then
-    issue := issue & free >= 2 * in_flight;
+    issue := issue & free >= in_flight + 1;
+    single := free < in_flight + 2;
   end;
 
   clear_read();
   if issue then
     read_valid := true;
+    read_single := single;
     read_line := fetch_next;
     for i : pair_t do
       read_result[i] := read_line_state(line_after(fetch_next, i));
     end;
-    fetch_next := line_after(fetch_next, 2);
+    if single then
+      fetch_next := line_after(fetch_next, 1);
+    else
+      fetch_next := line_after(fetch_next, 2);
+    end;
   end;
 
   -- Fill writes into the victim and the fill buffer
