@@ -183,11 +183,12 @@ module talus_ahb_slave (
   end
 
   // A clear rides on the next request that starts, and snapshot_clear holds
-  // still until that request ends
+  // still until that request ends. A fabric reset leaves a clear pending, so
+  // the count restarts as after a clearing write at the reset.
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       snapshot_clear <= 1'b0;
-      clear_pending  <= 1'b0;
+      clear_pending  <= 1'b1;
     end else if (snapshot_start) begin
       snapshot_clear <= clear_pending | parity_clear;
       clear_pending  <= 1'b0;
