@@ -45,6 +45,23 @@ module talus_bundle_checker (
   int          latency_worst = 0;
   int          latency_count = 0;
 
+  bit          target_pending = 1'b0;
+  logic [29:0] target_position = '0;
+  longint      target_edge = 0;
+  int          redirect_transfers = 0;
+  int          redirect_withdrawals = 0;
+
+  logic [31:0] span_first_pc = '1;
+  logic [31:0] span_last_pc = '1;
+  bit          span_open = 1'b0;
+  int          span_bundles = 0;
+  longint      span_first_edge = 0;
+  longint      span_last_edge = 0;
+
+  bit          new_code_seen = 1'b0;
+  int          old_code_lines = 0;
+  int          new_code_lines = 0;
+
   bit          previous_judged = 1'b0;
   bit          previous_valid = 1'b0;
   bit          previous_ready = 1'b0;
@@ -82,6 +99,7 @@ module talus_bundle_checker (
         report_error("bundle_valid not low while rst_n is low");
       end
       stream_active   = 1'b0;
+      target_pending  = 1'b0;
       measure_armed   = 1'b0;
       run_count       = 0;
       reset_done      = 1'b1;
@@ -118,16 +136,45 @@ module talus_bundle_checker (
       end
     end
 
-    // Transfer at the coming edge belongs to the stream before any redirect
+    // After E0 the only bundle offered is the target's, and nothing of the
+    // old stream transfers before it
     transfer = bundle_valid && bundle_ready;
+    if (target_pending && bundle_valid === 1'b1) begin
+      if (bundle_pc !== {target_position, 2'b00} && transfer) begin
+        report_error($sformatf("bundle %08h transferred after the redirect at edge %0d, before the target %08h",
+                               bundle_pc, target_edge, {target_position, 2'b00}));
+      end else if (bundle_pc !== {target_position, 2'b00}) begin
+        report_error($sformatf("bundle %08h offered after the redirect at edge %0d, before the target %08h",
+                               bundle_pc, target_edge, {target_position, 2'b00}));
+      end
+      if (transfer) begin
+        target_pending = 1'b0;
+      end
+    end
+
+    // Transfer at the coming edge belongs to the stream before any redirect
     if (transfer) begin
       if (!stream_active) begin
         report_error($sformatf("bundle transferred with no redirect taken: %s", bundle_text(seen)));
       end else begin
         expected = reference_bundle(stream_position, next_position);
-        if (seen !== expected) begin
+        if (old_code_allowed && in_rewrite(stream_position[29:4])) begin
+          judge_rewritten(seen, expected, next_position);
+        end else if (seen !== expected) begin
           report_error($sformatf("bundle %0d of the stream from redirect at edge %0d:\n  expected %s\n  seen     %s",
                                  stream_bundles, stream_start_edge, bundle_text(expected), bundle_text(seen)));
+        end
+        if (expected.pc == span_first_pc) begin
+          span_open       = 1'b1;
+          span_bundles    = 0;
+          span_first_edge = coming_edge;
+        end
+        if (span_open) begin
+          span_bundles++;
+        end
+        if (span_open && expected.pc == span_last_pc) begin
+          span_open      = 1'b0;
+          span_last_edge = coming_edge;
         end
         stream_position = next_position;
         if (stream_bundles == 0) begin
@@ -165,7 +212,18 @@ module talus_bundle_checker (
     if (trace && transfer && stream_bundles == 1) begin
       $display("%0.3f ns first bundle %08h at edge %0d", $realtime, bundle_pc, coming_edge);
     end
+    if (redirect_now && bundle_valid === 1'b1) begin
+      if (transfer) begin
+        redirect_transfers++;
+      end else begin
+        redirect_withdrawals++;
+      end
+    end
     if (redirect_now) begin
+      target_pending    = 1'b1;
+      target_position   = redirect_pc[31:2];
+      target_edge       = coming_edge;
+      old_code_allowed  = 1'b0;
       stream_active     = 1'b1;
       stream_position   = redirect_pc[31:2];
       stream_bundles    = 0;
@@ -180,6 +238,35 @@ module talus_bundle_checker (
     previous_ready    = bundle_ready;
     previous_redirect = redirect_now;
     previous_bundle   = seen;
+  endtask
+
+  // A line of rewritten code comes whole from the old or the new version, and
+  // once a new line has been delivered no old line follows
+  task automatic judge_rewritten(input bundle_t seen, input bundle_t expected, inout logic [29:0] next_position);
+    bundle_t     previous;
+    logic [29:0] previous_next;
+    bit          line_start;
+
+    line_start = stream_bundles == 0 || stream_position[3:0] == 4'd0;
+    previous   = reference_bundle(stream_position, previous_next, code_version - 1);
+    if (seen === expected && seen !== previous) begin
+      new_code_seen = 1'b1;
+      if (line_start) begin
+        new_code_lines++;
+      end
+    end else if (seen === previous && seen !== expected) begin
+      if (new_code_seen) begin
+        report_error($sformatf("old code at %08h after new code was delivered", seen.pc));
+      end
+      if (line_start) begin
+        old_code_lines++;
+      end
+      next_position = previous_next;
+    end else if (seen !== expected) begin
+      report_error($sformatf("bundle %0d of the stream from redirect at edge %0d, rewritten code:\n  new  %s\n  old  %s\n  seen %s",
+                             stream_bundles, stream_start_edge, bundle_text(expected), bundle_text(previous),
+                             bundle_text(seen)));
+    end
   endtask
 
 endmodule

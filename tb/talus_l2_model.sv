@@ -25,6 +25,13 @@ module talus_l2_model (
   bit          hold_accept = 1'b0;
   bit          hold_first = 1'b0;
   bit          hold_second = 1'b0;
+
+  // Exact edges for the acceptance and each beat, which override the holds
+  // and the delays; each is cleared once used
+  longint      accept_at = 0;
+  longint      first_at = 0;
+  longint      second_at = 0;
+  longint      edge_count = 0;
   logic [31:0] random_state = 32'h0000_2222;
 
   int          state = L2_IDLE;
@@ -71,6 +78,7 @@ module talus_l2_model (
     refill_data  = '0;
     forever begin
       @(posedge clk);
+      edge_count++;
       #(clk_drive_ns());
       drive();
       #(clk_sample_ns());
@@ -88,15 +96,26 @@ module talus_l2_model (
     end
 
     miss_ready = !hold_accept && roll(100) < accept_percent;
+    if (accept_at > 0) begin
+      miss_ready = edge_count + 1 == accept_at;
+    end
 
     if (state == L2_FIRST_WAIT) begin
-      if (delay > 0) begin
+      if (first_at > 0) begin
+        if (edge_count + 1 == first_at) begin
+          state = L2_FIRST_BEAT;
+        end
+      end else if (delay > 0) begin
         delay--;
       end else if (!hold_first) begin
         state = L2_FIRST_BEAT;
       end
     end else if (state == L2_SECOND_WAIT) begin
-      if (delay > 0) begin
+      if (second_at > 0) begin
+        if (edge_count + 1 == second_at) begin
+          state = L2_SECOND_BEAT;
+        end
+      end else if (delay > 0) begin
         delay--;
       end else if (!hold_second) begin
         state = L2_SECOND_BEAT;
@@ -186,13 +205,16 @@ module talus_l2_model (
       owed--;
       beats++;
       if (state == L2_FIRST_BEAT) begin
-        state = L2_SECOND_WAIT;
-        delay = roll(second_delay_max + 1);
+        state    = L2_SECOND_WAIT;
+        delay    = roll(second_delay_max + 1);
+        first_at = 0;
       end else begin
-        state = L2_IDLE;
+        state     = L2_IDLE;
+        second_at = 0;
       end
     end
     if (accept_now) begin
+      accept_at = 0;
       owed      = 2;
       owed_line = miss_addr;
       accepted++;

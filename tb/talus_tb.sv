@@ -157,6 +157,7 @@ module talus_tb;
   // ----------------------------------------------------------------------------
 
   int ready_percent = 100;
+  bit ready_manual = 1'b0;
   bit ready_bursts = 1'b0;
   bit burst_level = 1'b1;
   int burst_left = 0;
@@ -166,6 +167,9 @@ module talus_tb;
       @(posedge clk);
       #(clk_drive_ns());
       ready_state = next_random(ready_state);
+      if (ready_manual) begin
+        continue;
+      end
       if (ready_bursts) begin
         if (burst_left == 0) begin
           burst_level = !burst_level;
@@ -363,6 +367,27 @@ module talus_tb;
     rst_n = 1'b1;
   endtask
 
+  // Releases rst_n just before or just after an edge X, and returns at the
+  // drive point after X with the number of X
+  task automatic release_near_edge(input int length, input bit late, output longint edge_number);
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b0;
+    repeat (length - 1) @(posedge clk);
+    if (late) begin
+      @(posedge clk);
+      #0.05;
+      rst_n = 1'b1;
+      #(clk_drive_ns() - 0.05);
+    end else begin
+      #(clk_period_ns - 0.05);
+      rst_n = 1'b1;
+      @(posedge clk);
+      #(clk_drive_ns());
+    end
+    edge_number = u_checker.edge_count;
+  endtask
+
   task automatic set_enable(input bit value);
     u_ahb.write_register(CTRL, {31'd0, value});
     cycles(8);
@@ -468,13 +493,17 @@ module talus_tb;
     realtime     end_time;
     int          stress_bundles;
     longint      stress_cycles;
+    int          padding_bundles;
+    longint      padding_cycles;
     int          fills;
 
-    last_pc     = bundle_address(bundle_total - 1);
-    hit_bundles = 0;
-    hit_cycles  = 0;
-    start_time  = 0;
-    end_time    = 0;
+    last_pc         = bundle_address(bundle_total - 1);
+    hit_bundles     = 0;
+    hit_cycles      = 0;
+    padding_bundles = 0;
+    padding_cycles  = 0;
+    start_time      = 0;
+    end_time        = 0;
     fast_l2();
     bring_up(1'b1);
 
@@ -484,10 +513,19 @@ module talus_tb;
     wait_bundles(u_checker.stream_bundles + 40, 4000, "run past the image");
     settle();
 
-    // Hit passes with bundle_ready high
+    // Hit passes with bundle_ready high, the two-line bundles that straddle
+    // the pair reads also measured on their own
+    u_checker.span_first_pc = bundle_address(padding_run_first);
+    u_checker.span_last_pc  = bundle_address(padding_run_last);
     for (int pass = 0; pass < 3; pass++) begin
+      u_checker.span_last_edge = 0;
       redirect(bundle_address(0), 1'b1);
       wait_pc(last_pc, 4000, "hit pass");
+      if (u_checker.span_last_edge == 0) begin
+        report_error($sformatf("hit pass %0d did not deliver the two-line bundles", pass));
+      end
+      padding_bundles += u_checker.span_bundles;
+      padding_cycles  += u_checker.span_last_edge - u_checker.span_first_edge + 1;
       bundles = u_checker.stream_bundles;
       window  = u_checker.last_transfer_edge - u_checker.stream_first_edge + 1;
       if (pass == 0) begin
@@ -509,7 +547,7 @@ module talus_tb;
       end
     end
 
-    // Two-line bundles, outside the hit figure. The run is read once to fill
+    // Two-line bundles aligned to the pair reads. The run is read once to fill
     // it and measured from its ninth bundle, because lines fetched past its
     // end share sets with its first lines. Fetch is stopped in between
     // without a redirect, since image lines would evict it.
@@ -527,9 +565,12 @@ module talus_tb;
     stress_cycles  = u_checker.last_transfer_edge - u_checker.stream_first_edge + 1;
     settle();
 
-    // Such a run can lose one cycle in four after its third bundle
-    if (3 * (stress_cycles - 3) > 4 * longint'(stress_bundles - 3)) begin
+    if (stress_cycles != longint'(stress_bundles)) begin
       report_error($sformatf("%0d two-line bundles over %0d cycles", stress_bundles, stress_cycles));
+    end
+    if (padding_cycles != longint'(padding_bundles)) begin
+      report_error($sformatf("%0d two-line bundles straddling the pair reads over %0d cycles", padding_bundles,
+                             padding_cycles));
     end
 
     // Bundles that end exactly at the last header before padding
@@ -538,6 +579,7 @@ module talus_tb;
 
     $display("FIGURE hit_bundles_per_cycle %0.3f", real'(hit_bundles) / real'(hit_cycles));
     $display("FIGURE two_line_bundles_per_cycle %0.3f", real'(stress_bundles) / real'(stress_cycles));
+    $display("FIGURE padding_stream_bundles_per_cycle %0.3f", real'(padding_bundles) / real'(padding_cycles));
     $display("FIGURE redirect_latency_cycles %0d", u_checker.latency_worst);
     $display("FIGURE hit_phase_start_ns %0.0f", start_time);
     $display("FIGURE hit_phase_end_ns %0.0f", end_time);
@@ -633,6 +675,141 @@ module talus_tb;
     end
   endtask
 
+  // Fill writes in the cycles that read another line of the same bank and
+  // way. Bank 0 holds lines in ways 0 and 1 of set 5 and in ways 0 to 2 of
+  // set 9, so a miss on a third line of set 5 takes way 2, and its writes
+  // meet the pair read of a redirect to the set 9 line in way 2. The L2 model
+  // places the victim acceptance, beat 0 or beat 1 (with the new tag) at an
+  // exact edge around the redirect, and a read that meets a write arrives a
+  // cycle late.
+  localparam logic [25:0] CONFLICT_LINE = 26'h00c0000;
+  localparam logic [25:0] PARK_LINE     = CONFLICT_LINE + 26'd64;
+
+  localparam int VICTIM_TAG = 0;
+  localparam int BEAT_LOW   = 1;
+  localparam int BEAT_HIGH  = 2;
+
+  function automatic logic [25:0] conflict_line(input int way, input int set);
+    return CONFLICT_LINE + 26'(128 * (1 + way)) + 26'(2 * set);
+  endfunction
+
+  // Fills one line and stops its stream on the resident lines at PARK_LINE
+  task automatic allocate_line(input logic [25:0] line);
+    u_l2.hold_first = 1'b1;
+    redirect(line_address(line));
+    wait_l2_state(L2_FIRST_WAIT, line, 400, "conflict set-up");
+    redirect(line_address(PARK_LINE));
+    cycles(2);
+    u_l2.hold_first = 1'b0;
+    wait_quiet(600, "conflict set-up");
+  endtask
+
+  task automatic expect_resident(input logic [25:0] line, input string what);
+    int requests;
+    requests      = u_l2.requests_of(line);
+    ready_percent = 100;
+    redirect(line_address(line));
+    wait_bundles(1, 200, what);
+    redirect(line_address(PARK_LINE));
+    ready_percent = 0;
+    wait_quiet(600, what);
+    if (u_l2.requests_of(line) != requests) begin
+      report_error($sformatf("%s: line %07h missed", what, line));
+    end
+  endtask
+
+  task automatic port_conflict(input int kind, input int offset, output int latency);
+    logic [25:0] target;
+    logic [25:0] incoming;
+    longint      redirect_edge;
+    string       what;
+
+    what     = $sformatf("port conflict %0d at %0d", kind, offset);
+    target   = conflict_line(2, 9);
+    incoming = conflict_line(2, 5);
+    fast_l2();
+    ready_percent = 0;
+    u_ahb.write_register(INVALIDATE, 32'd1);
+    wait_invalidate_done(400, what);
+    redirect(line_address(PARK_LINE));
+    cycles(30);
+    wait_quiet(2000, what);
+    allocate_line(conflict_line(0, 5));
+    allocate_line(conflict_line(1, 5));
+    allocate_line(conflict_line(0, 9));
+    allocate_line(conflict_line(1, 9));
+    allocate_line(target);
+
+    // Miss on the incoming line, held before the chosen step
+    u_l2.hold_accept = kind == VICTIM_TAG;
+    u_l2.hold_first  = kind <= BEAT_LOW;
+    u_l2.hold_second = 1'b1;
+    redirect(line_address(incoming));
+    case (kind)
+      VICTIM_TAG: wait_request_waiting(200, what);
+      BEAT_LOW:   wait_l2_state(L2_FIRST_WAIT, incoming, 200, what);
+      default:    wait_l2_state(L2_SECOND_WAIT, incoming, 200, what);
+    endcase
+
+    // Redirect at redirect_edge, the step at redirect_edge + offset
+    redirect_edge = u_l2.edge_count + 5;
+    case (kind)
+      VICTIM_TAG: u_l2.accept_at = redirect_edge + offset;
+      BEAT_LOW:   u_l2.first_at  = redirect_edge + offset;
+      default:    u_l2.second_at = redirect_edge + offset;
+    endcase
+    ready_percent = 100;
+    cycles(3);
+    redirect(line_address(target));
+    wait_bundles(1, 200, what);
+    if (u_checker.stream_start_edge != redirect_edge) begin
+      report_error($sformatf("%s: redirect sampled at edge %0d, planned %0d", what, u_checker.stream_start_edge,
+                             redirect_edge));
+    end
+    latency = int'(u_checker.stream_first_edge - u_checker.stream_start_edge);
+    if (latency < 6 || latency > ((kind == BEAT_HIGH) ? 8 : 7)) begin
+      report_error($sformatf("%s: first bundle %0d edges after the redirect", what, latency));
+    end
+
+    // Rest of the fill, then every line of both sets still resident
+    u_l2.hold_accept = 1'b0;
+    u_l2.hold_first  = 1'b0;
+    u_l2.hold_second = 1'b0;
+    wait_bundles(8, 400, what);
+    redirect(line_address(PARK_LINE));
+    ready_percent = 0;
+    wait_quiet(600, what);
+    expect_resident(target, what);
+    expect_resident(conflict_line(0, 9), what);
+    expect_resident(conflict_line(1, 9), what);
+    expect_resident(incoming, what);
+    expect_resident(conflict_line(0, 5), what);
+    expect_resident(conflict_line(1, 5), what);
+  endtask
+
+  task automatic port_conflicts();
+    string kind_name [3];
+    string latencies;
+    int    latency;
+    int    delayed;
+
+    kind_name = '{"victim tag", "beat 0", "beat 1 and new tag"};
+    for (int kind = 0; kind < 3; kind++) begin
+      latencies = "";
+      delayed   = 0;
+      for (int offset = -2; offset <= 2; offset++) begin
+        port_conflict(kind, offset, latency);
+        latencies = {latencies, $sformatf(" %0d", latency)};
+        delayed += (latency > 6);
+      end
+      $display("COVER port conflict, %s at edges E0-2 to E0+2: first bundle at E0+%s, %0d read(s) delayed",
+               kind_name[kind], latencies, delayed);
+      if (delayed == 0) begin
+        report_error($sformatf("no %s write met the target's read", kind_name[kind]));
+      end
+    end
+  endtask
+
   task automatic test_miss();
     logic [25:0] line;
     logic [25:0] other;
@@ -708,6 +885,7 @@ module talus_tb;
 
     slow_l2();
     victim_between_beats();
+    port_conflicts();
 
     // Sequential fetch wraps from the last line of the address space
     quiesce();
@@ -938,6 +1116,50 @@ module talus_tb;
   // invalidate: walks under traffic, during a fill, with redirects
   // ----------------------------------------------------------------------------
 
+  // Software rewrites the code of REWRITE_LINE in memory, then invalidates.
+  // The queues are full of old code when the walk starts.
+  task automatic rewrite_code(input bit redirect_after, input string what);
+    int old_lines;
+    int new_lines;
+
+    fast_l2();
+    ready_percent = 100;
+    redirect(line_address(REWRITE_LINE));
+    wait_bundles(40, 3000, what);
+    quiesce();
+    redirect(line_address(REWRITE_LINE));
+    cycles(40);
+    wait_quiet(400, what);
+
+    code_version++;
+    u_checker.new_code_seen  = 1'b0;
+    u_checker.old_code_lines = 0;
+    u_checker.new_code_lines = 0;
+    old_code_allowed         = 1'b1;
+    u_ahb.write_register(INVALIDATE, 32'd1);
+    wait_invalidate_done(400, what);
+    ready_percent = 100;
+
+    if (redirect_after) begin
+      cycles(roll(8));
+      redirect(line_address(REWRITE_LINE));
+      old_lines = u_checker.old_code_lines;
+      new_lines = u_checker.new_code_lines;
+      wait_bundles(40, 3000, what);
+      $display("COVER %s: %0d lines of old code and %0d of new code before the redirect, new code only after it",
+               what, old_lines, new_lines);
+    end else begin
+      wait_bundles(u_checker.stream_bundles + 100, 3000, what);
+      old_lines = u_checker.old_code_lines;
+      new_lines = u_checker.new_code_lines;
+      $display("COVER %s: %0d lines of old code, then %0d lines of new code", what, old_lines, new_lines);
+      if (new_lines < 4) begin
+        report_error($sformatf("%s: %0d lines of new code after the walk", what, new_lines));
+      end
+    end
+    old_code_allowed = 1'b0;
+  endtask
+
   task automatic test_invalidate();
     logic [25:0] line;
     logic [25:0] held;
@@ -997,6 +1219,11 @@ module talus_tb;
     // Writing 0 starts nothing
     u_ahb.write_register(INVALIDATE, 32'hffff_fffe);
     u_ahb.expect_register(INVALIDATE, 32'd0);
+
+    // Code rewritten in memory: without a redirect old code drains from the
+    // queues before new code, and after a redirect only new code is seen
+    rewrite_code(1'b0, "rewrite without a redirect");
+    rewrite_code(1'b1, "rewrite and redirect");
 
     // Walks at random moments
     slow_l2();
@@ -1138,6 +1365,7 @@ module talus_tb;
     logic [31:0] previous;
     logic [25:0] line;
     int          limit;
+    int          reads;
     bit          watching;
 
     fast_l2();
@@ -1213,11 +1441,34 @@ module talus_tb;
     u_ahb.write_register(PARITY_ERRORS, 32'd0);
     expect_parity(16'd0, "second clear");
 
-    // Core reset during a count
+    // Core reset during a count, held while the host reads the register.
+    // Every read completes without a wait state and returns the last snapshot.
     inject_parity(parity_line(1'b1));
     inject_parity(parity_line(1'b1));
+    expect_parity(16'd2, "count before a core reset");
     cycles(roll(20));
-    core_reset(3);
+    reads = 0;
+    fork
+      core_reset(80);
+      begin
+        while (rst_n) begin
+          @(posedge hclk);
+        end
+        while (!rst_n) begin
+          u_ahb.read_register(PARITY_ERRORS, value);
+          if (!rst_n) begin
+            reads++;
+            if (value !== 32'd2) begin
+              report_error($sformatf("PARITY_ERRORS read %0d while rst_n was low, last snapshot 2", value));
+            end
+          end
+        end
+      end
+    join
+    $display("COVER %0d reads of PARITY_ERRORS while rst_n was low", reads);
+    if (reads < 10) begin
+      report_error($sformatf("only %0d reads of PARITY_ERRORS during the core reset", reads));
+    end
     redirect(bundle_address(0));
     repeat (60) @(posedge hclk);
     expect_parity(16'd0, "after a core reset");
@@ -1232,6 +1483,8 @@ module talus_tb;
   // ----------------------------------------------------------------------------
 
   task automatic test_core_reset();
+    logic [31:0] target;
+    longint      release_edge;
     logic [25:0] line;
     logic [25:0] other;
     int          requests;
@@ -1267,6 +1520,26 @@ module talus_tb;
     wait_bundles(5, 2000, "redirect at the second edge after rst_n");
     if (u_l2.requests_of(IMAGE_LINE) <= requests) begin
       report_error($sformatf("line %07h not requested again after a core reset", IMAGE_LINE));
+    end
+
+    // Release 50 ps before an edge X and 50 ps after it, each with the first
+    // redirect at X+3. The late release stands for one before X whose first
+    // synchronizer stage resolved low at X, so X+3 is still the fourth edge
+    // after rst_n rose for the tile.
+    for (int late = 0; late < 2; late++) begin
+      ready_percent = 100;
+      redirect(random_target());
+      cycles(20 + roll(40));
+      target = bundle_address(roll(bundle_total));
+      release_near_edge(3 + roll(3), late == 1, release_edge);
+      cycles(1);
+      redirect(target);
+      wait_bundles(3, 2000, late ? "redirect at X+3 after a release just after X"
+                                  : "redirect at X+3 after a release just before X");
+      if (u_checker.stream_start_edge != release_edge + 3) begin
+        report_error($sformatf("redirect taken at edge %0d, sent at %0d", u_checker.stream_start_edge,
+                               release_edge + 3));
+      end
     end
 
     // Reset between request and first beat
@@ -1399,6 +1672,7 @@ module talus_tb;
 
   task automatic test_fabric_reset();
     logic [31:0] value;
+    int          nonzero;
     logic [25:0] line;
     int          requests;
     int          first;
@@ -1487,16 +1761,26 @@ module talus_tb;
       invalidate_after_walk_reset(delay, 20);
     end
 
-    // Reset during snapshots keeps the core count
+    // A fabric reset clears the count as a clearing write does, so the
+    // register reads 0 until an error counted after the reset
     inject_parity(parity_line(1'b1));
-    expect_parity(16'd1, "count before the fabric reset");
+    inject_parity(parity_line(1'b1));
+    expect_parity(16'd2, "count before the fabric reset");
     u_ahb.start_reset(2);
     u_ahb.wait_reset_end();
-    u_ahb.read_register(PARITY_ERRORS, value);
-    if (value !== 32'd0 && value !== 32'd1) begin
-      report_error($sformatf("PARITY_ERRORS read %0d just after a fabric reset", value));
+    nonzero = 0;
+    repeat (40) begin
+      u_ahb.read_register(PARITY_ERRORS, value);
+      nonzero += (value != 32'd0);
     end
-    expect_parity(16'd1, "count after the fabric reset");
+    if (nonzero > 0) begin
+      report_error($sformatf("PARITY_ERRORS read %0d (last of %0d non-zero reads) after a fabric reset", value,
+                             nonzero));
+    end
+    expect_parity(16'd0, "count after the fabric reset");
+    u_ahb.write_register(CTRL, 32'd1);
+    inject_parity(parity_line(1'b1));
+    expect_parity(16'd1, "first error after the fabric reset");
 
     // Resets at random moments
     repeat (4) begin
@@ -1529,6 +1813,52 @@ module talus_tb;
   // backpressure: random bundle_ready at every level, with misses
   // ----------------------------------------------------------------------------
 
+  // Redirects at a full fetch queue on hits. At E0 bundle_ready is high (the
+  // head transfers and belongs to the old stream) or low (the head is
+  // withdrawn), and afterwards it is high, low for a while or random. The
+  // bundle checker holds every redirect to its target.
+  task automatic redirect_at_full_queue();
+    int transfers;
+    int withdrawals;
+
+    transfers    = 0;
+    withdrawals  = 0;
+    ready_manual = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      bundle_ready = 1'b1;
+      redirect(bundle_address(roll(bundle_total - 80)));
+      cycles(8);
+      bundle_ready = 1'b0;
+      cycles(12 + roll(8));
+      transfers     -= u_checker.redirect_transfers;
+      withdrawals   -= u_checker.redirect_withdrawals;
+      redirect_valid = 1'b1;
+      redirect_pc    = bundle_address(roll(bundle_total - 80));
+      bundle_ready   = k % 2 == 0;
+      cycles(1);
+      redirect_valid = 1'b0;
+      transfers     += u_checker.redirect_transfers;
+      withdrawals   += u_checker.redirect_withdrawals;
+      for (int c = 0; c < 24; c++) begin
+        case (k % 3)
+          0:       bundle_ready = 1'b1;
+          1:       bundle_ready = c >= 9;
+          default: bundle_ready = roll(2) == 0;
+        endcase
+        cycles(1);
+      end
+      bundle_ready = 1'b1;
+      wait_bundles(6, 200, "redirect at a full fetch queue");
+    end
+    ready_manual = 1'b0;
+    $display("COVER redirect at a full fetch queue: %0d with a transfer at E0, %0d with the head withdrawn",
+             transfers, withdrawals);
+    if (transfers < 12 || withdrawals < 12) begin
+      report_error($sformatf("redirects at a full fetch queue: %0d with a transfer at E0, %0d withdrawn", transfers,
+                             withdrawals));
+    end
+  endtask
+
   task automatic test_backpressure(input bit toggle_enable);
     int phase_percent [5];
     int fills;
@@ -1551,6 +1881,7 @@ module talus_tb;
         report_error("M7: a line of the warmed image missed");
       end
     end
+    redirect_at_full_queue();
 
     slow_l2();
     redirect(bundle_address(0));

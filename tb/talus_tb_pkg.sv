@@ -144,7 +144,7 @@ package talus_tb_pkg;
   // Program image
   // ----------------------------------------------------------------------------
 
-  localparam int          IMAGE_LINES   = 384;
+  localparam int          IMAGE_LINES   = 464;
   localparam int          IMAGE_WORDS   = IMAGE_LINES * 16;
   localparam logic [25:0] IMAGE_LINE    = 26'h000200;
   localparam int          BUNDLE_LIMIT  = 4096;
@@ -153,6 +153,8 @@ package talus_tb_pkg;
   int          bundle_word [BUNDLE_LIMIT];
   int          bundle_total;
   int          long_run_bundle;
+  int          padding_run_first;
+  int          padding_run_last;
   int          padding_word [BUNDLE_LIMIT];
   int          padding_total;
   int          build_position;
@@ -277,6 +279,25 @@ package talus_tb_pkg;
     put_bundle_to(0);
     repeat (12) put_bundle(16);
 
+    // Two-line bundles, each 17 words from word 0 with the rest of its
+    // second line padding. A short run starts on the first line of a pair
+    // read, a long one on the second, where every bundle straddles two reads.
+    put_bundle_to(0);
+    if ((build_position / 16) % 2 == 1) begin
+      put_bundle(15);
+    end
+    repeat (4) begin
+      put_bundle(16);
+      put_padding();
+    end
+    put_bundle(15);
+    padding_run_first = bundle_total;
+    repeat (24) begin
+      put_bundle(16);
+      put_padding();
+    end
+    padding_run_last = bundle_total - 1;
+
     // Bundles ending before padding, at every padding start
     for (int p = 1; p < 16; p++) begin
       put_bundle_to(p);
@@ -320,14 +341,14 @@ package talus_tb_pkg;
 
   // Lines outside the image hold bundles that stay within the line, so a
   // stream can run into them from anywhere
-  function automatic logic [511:0] filler_line(input logic [25:0] line);
+  function automatic logic [511:0] filler_line(input logic [25:0] line, input int version = 0);
     logic [511:0] data;
     logic [31:0]  state;
     int           word;
     int           room;
     int           size;
     data  = '0;
-    state = mix({6'd0, line}) | 32'd1;
+    state = mix({6'd0, line} ^ (32'(version) << 26)) | 32'd1;
     word  = 0;
     while (word < 16) begin
       room  = 16 - word;
@@ -359,7 +380,8 @@ package talus_tb_pkg;
 
   // Every bundle holds all 16 slots from word 0 of an even line, so it ends
   // at word 0 of the odd line and the rest of that line is padding. The
-  // region is one line per set and bank, so it fits the cache beside the image.
+  // region is one line per set and bank, so one pass over it allocates every
+  // line in a way of its own.
   localparam logic [25:0] STRESS_LINE    = 26'h0001000;
   localparam int          STRESS_BUNDLES = 64;
 
@@ -432,10 +454,29 @@ package talus_tb_pkg;
     return data;
   endfunction
 
-  function automatic logic [511:0] line_data(input logic [25:0] line);
+  // ----------------------------------------------------------------------------
+  // Code rewritten in memory
+  // ----------------------------------------------------------------------------
+
+  // Lines of this region change with code_version, as when software rewrites
+  // code. Until a redirect follows the invalidate walk, a line may be
+  // delivered as it was in the previous version (old_code_allowed).
+  localparam logic [25:0] REWRITE_LINE  = 26'h0003000;
+  localparam int          REWRITE_LINES = 32;
+
+  int code_version     = 0;
+  bit old_code_allowed = 1'b0;
+
+  function automatic bit in_rewrite(input logic [25:0] line);
+    return line >= REWRITE_LINE && line < REWRITE_LINE + 26'(REWRITE_LINES);
+  endfunction
+
+  function automatic logic [511:0] line_data(input logic [25:0] line, input int version = -1);
     logic [511:0] data;
     int           base;
-    if (in_image(line)) begin
+    if (in_rewrite(line)) begin
+      data = filler_line(line, 1 + ((version < 0) ? code_version : version));
+    end else if (in_image(line)) begin
       base = int'(line - IMAGE_LINE) * 16;
       for (int w = 0; w < 16; w++) begin
         data[32*w +: 32] = image_word[base + w];
@@ -466,7 +507,8 @@ package talus_tb_pkg;
   endfunction
 
   // The bundle at a word address, and the word address of the next one
-  function automatic bundle_t reference_bundle(input logic [29:0] position, output logic [29:0] next_position);
+  function automatic bundle_t reference_bundle(input logic [29:0] position, output logic [29:0] next_position,
+                                               input int version = -1);
     bundle_t       expected;
     logic [1023:0] pair;
     logic [31:0]   header;
@@ -474,7 +516,7 @@ package talus_tb_pkg;
     int            word;
     int            count;
 
-    pair     = {line_data(position[29:4] + 26'd1), line_data(position[29:4])};
+    pair     = {line_data(position[29:4] + 26'd1, version), line_data(position[29:4], version)};
     word     = int'(position[3:0]);
     header   = pair[32*word +: 32];
     expected = '0;
@@ -490,7 +532,7 @@ package talus_tb_pkg;
     expected.stop       = header[16];
 
     next = position + 30'(count + 1);
-    if (int'(next[3:0]) >= padding_start(line_data(next[29:4]))) begin
+    if (int'(next[3:0]) >= padding_start(line_data(next[29:4], version))) begin
       next = {next[29:4] + 26'd1, 4'd0};
     end
     next_position = next;
