@@ -155,26 +155,12 @@ Bundles are delivered in program order from the redirect target. The
 length, or word 0 of the next line when the previous bundle ended in padding.
 
 While the lines hit and ``bundle_ready`` is high, one bundle transfers at every
-``clk`` edge (13.6 Gops/s with full bundles). The fetch queue holds
-``FQ_DEPTH`` bundles, and a low ``bundle_ready`` stalls the pipeline behind it
-without losing a cycle of throughput after it rises again.
-
-The exception is a stream of consecutive bundles that each take two whole
-lines (17 words from word 0, the rest of the second line padding) and start on
-the second line of a pair read, so that every bundle straddles two pair reads.
-Such a stream loses cycles. With 8 line queue entries this is an accepted
-limit of the sizing in the Talus-IC architecture plan, section 4.4. The rates
-measured on the streams that bound it are given in the following table.
-
-====================================================================  =================
-Stream (all hits, ``bundle_ready`` high)                              Bundles per cycle
-====================================================================  =================
-Workload of bundles of every size and start word                      1.000
-Two-line bundles back to back, aligned to the pair reads              1.000
-Two-line bundles back to back, straddling the pair reads              0.762
-Runs of exactly three two-line bundles, straddling the pair reads     0.925
-Runs of one to three two-line bundles between long bundles            1.000
-====================================================================  =================
+``clk`` edge (13.6 Gops/s with full bundles). This holds for every bundle size,
+start word and padding, including a stream of bundles that each take two whole
+lines (17 words from word 0, the rest of the second line padding), whichever
+line the stream starts on. The fetch queue holds ``FQ_DEPTH`` bundles, and a
+low ``bundle_ready`` stalls the pipeline behind it without losing a cycle of
+throughput after it rises again.
 
 5 Redirect
 ==========
@@ -186,7 +172,10 @@ samples a redirect.
 
 * A bundle that transfers at E0 belongs to the old stream. No bundle of the old
   stream transfers after E0, and ``bundle_valid`` is low after E0 until the
-  first bundle of the new stream.
+  first bundle of the new stream, whose ``bundle_pc`` is ``redirect_pc`` with
+  bits [1:0] cleared. This holds with a full fetch queue. With
+  ``bundle_ready`` high at E0 only the head bundle transfers at E0, and with
+  ``bundle_ready`` low the offered bundle is withdrawn.
 * With the lines of the first bundle hitting, no fill or invalidate walk in
   progress or pending, and ``bundle_ready`` high, ``bundle_valid`` rises after
   E0+5 and the first bundle transfers at E0+6.
@@ -281,10 +270,16 @@ hit again when it is set.
 A write with bit 0 set starts a walk that clears every tag in 64 ``clk``
 cycles. The walk waits for an outstanding fill, including a request not yet
 accepted, to complete. It then clears the fill buffer and stalls fetch until it
-ends. Lines already in the line queue and bundles already in the fetch queue
-are still delivered, and every later line is looked up again. Code that has
-changed in memory is therefore fetched anew only after a redirect that follows
-the end of the walk.
+ends. The walk clears only the tags and the fill buffer. Lines already in the
+line queue, lines being read and bundles already in the fetch queue are still
+delivered until the next redirect, and every later line is looked up again.
+
+Software that has changed code in memory writes INVALIDATE, waits for bit 0 to
+read 0 and then causes a redirect, after which only the new code is delivered.
+Without that redirect the stream goes on from where it was. Its next bundles
+can hold the old code of the queued lines, and every line that fetch reaches
+after them holds the new code. A line is always delivered whole from one
+version, and no old line follows a new one.
 
 Bit 0 reads 1 from the data phase after the starting write until the walk has
 ended and the crossing has returned to idle, a few cycles of both clocks after
@@ -305,8 +300,9 @@ lines, so the count can rise by two in one cycle. The count is 16 bits and
 saturates at 16'hFFFF.
 
 The fabric side keeps requesting snapshots of the core's count, and a read
-returns the last snapshot. Errors counted more than 40 ``hclk`` cycles before a
-read are always in it. A write clears the count. Reads return 0 from the data
+returns the last snapshot, so a read never waits, also while the core is in
+reset. Errors counted more than 40 ``hclk`` cycles before a read are always in
+it. A write clears the count. Reads return 0 from the data
 phase after the clearing write until a snapshot taken after the core has
 applied the clear arrives, and that snapshot holds only errors counted after
 the clear. A snapshot that was in flight when the write came is discarded.
@@ -356,6 +352,11 @@ correct and the testbench accepts both.
    * - Lookup of another line of the victim's set during a fill
      - Hits in the other ways as usual. A lookup that needs an SRAM in the
        cycle a beat or tag is written waits one cycle.
+   * - Redirect to a line held in the victim's way of another set of the same
+       bank, read in the cycle of the victim tag write, a beat or the new tag
+     - The read waits one cycle for each write that it meets, so the first
+       bundle transfers at E0+7 instead of E0+6. The target's bundles come
+       from its own set, and both lines stay resident.
    * - Lookup of the line being filled
      - Misses until both beats are in, then hits the fill buffer.
    * - Redirect during the invalidate walk
@@ -373,6 +374,11 @@ correct and the testbench accepts both.
      - Both count, the count rises by two, saturating at 16'hFFFF.
    * - Parity errors in several ways of one lookup
      - One error is counted for that lookup.
+   * - Code changed in memory, then INVALIDATE, bit 0 read 0, no redirect
+     - Bundles of the lines queued before the walk can hold old code. Every
+       line that fetch reaches after them holds the new code.
+   * - Code changed in memory, then INVALIDATE, bit 0 read 0, then a redirect
+     - Only new code is delivered from the redirect on.
    * - Write to INVALIDATE while it reads busy
      - Ignored with an OKAY response. No second walk is started.
    * - Write to INVALIDATE during the walk that follows a core reset
@@ -402,27 +408,35 @@ correct and the testbench accepts both.
 ---------------
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. Call e1 and e2 the first and second ``clk`` edges after ``rst_n``
-rises. The core leaves reset at e2.
+synchronizer. Call e1, e2, e3 and e4 the first to fourth ``clk`` edges after
+``rst_n`` rises. When ``rst_n`` rises clear of the sampling window of e1, the
+core leaves reset at e2. A redirect sampled at e1 or earlier is then ignored,
+and one sampled at e2 is taken. When ``rst_n`` rises within that window, the
+first synchronizer stage can resolve low at e1, and the core then leaves reset
+at e3.
 
+* A redirect sampled at e4 or later is always taken, and the tile sends its
+  first redirect after a core reset no earlier than e4. A redirect sampled
+  before e4 may be taken or ignored.
 * ``bundle_valid``, ``miss_valid`` and ``refill_ready`` fall as soon as
-  ``rst_n`` falls and stay low until after e2. A redirect sampled at e1 or
-  earlier is ignored. A redirect sampled at e2 is taken.
+  ``rst_n`` falls and stay low until the core has left reset.
 * Every core register that holds control state is reset. The line queue, the
   fetch queue, any miss or fill in progress and the parity count (to 0) are
   cleared, and the enable is taken again from CTRL through its synchronizer.
 * After every core reset the invalidate walk runs (64 ``clk`` cycles), because
-  the SRAM contents are unknown. A redirect taken at e2 waits for it, so the
-  first lines after a reset always miss.
+  the SRAM contents are unknown. The first redirect after the reset waits for
+  it, so the first lines after a reset always miss.
 * Fetch is idle after a reset until the first redirect. There is no reset
   address.
 * L2 must drop a request in progress and any beats it owes when the core is
   reset, as the Talus-IC integration notes require of the tile.
 * The register file keeps CTRL. If a walk had been requested and was running,
   INVALIDATE keeps reading 1 while the core is in reset and until a complete
-  walk after the reset has ended. PARITY_ERRORS returns the last snapshot until
-  the first snapshot after the reset arrives, no later than 40 ``hclk`` cycles
-  after e2.
+  walk after the reset has ended. PARITY_ERRORS returns the last snapshot,
+  with zero wait states, while the core is in reset and until the first
+  snapshot after the reset arrives, no later than 40 ``hclk`` cycles after the
+  core has left reset. That snapshot holds only errors counted after the
+  reset.
 
 When ``scan_mode`` is high, ``rst_n`` is used directly as the core reset and
 the synchronizer is bypassed.
@@ -446,11 +460,12 @@ It is a timed input with the AHB-Lite budget.
   ignored as in section 7.4. A start written while the old walk still runs
   starts a further complete walk after it, and bit 0 reads 1 until that walk
   has ended.
-* PARITY_ERRORS reads 0 until the next snapshot arrives, no earlier than
-  three ``hclk`` cycles after the reset. The fabric reset does not clear the
-  core's count, so that snapshot holds every error counted since the last
-  clear or core reset. A clear written shortly before the reset may or may
-  not have reached the core, and the order is free.
+* The fabric reset clears PARITY_ERRORS as a clearing write does. The
+  register reads 0 from the reset on, the request that follows the reset
+  carries a clear to the core, and the register reads 0 until a snapshot
+  taken after the core applied that clear arrives, which holds only errors
+  counted after it. An error counted between the reset and the arrival of the
+  clear in the core (a few cycles of both clocks) may or may not be in it.
 * The core ports continue without a break.
 
 10.3 First transfer after a reset
@@ -462,9 +477,11 @@ at which each port can take a transfer is given in the following table.
 =====================  ============================================================
 Port                   First edge that can take a transfer
 =====================  ============================================================
-Redirect               e2, the second ``clk`` edge after ``rst_n`` rises
-Bundle output          after a redirect taken at or after e2 and the walk
-Miss request           after a redirect taken at or after e2 and the walk
+Redirect               e2, the second ``clk`` edge after ``rst_n`` rises, or e3 when
+                       the first synchronizer stage resolves low at e1. A redirect
+                       at e4 or later is always taken.
+Bundle output          after the first redirect taken and the walk
+Miss request           after the first redirect taken and the walk
 Refill                 the edge after a miss request has been accepted
 AHB-Lite               the first ``hclk`` edge at which ``hresetn`` is high, which
                        takes an address phase
