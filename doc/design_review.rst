@@ -142,10 +142,8 @@ section 16.
        bundle frees two lines at once, and when the run falls across the pair
        reads an 8-entry queue cannot keep one bundle per cycle.
      - minor
-     - None. A further entry would cost about 640 flops, a wider select in
-       the wire-bound realigner and a wider position register. The run needs
-       consecutive branch targets of 16 ops each, and the interface
-       specification states the limit with its measured rates.
+     - None at first, for the cost of a further entry. Reversed by row 20,
+       which makes one bundle per cycle a requirement on this stream too.
      - ``test=workload``, ``two_line_bundles_per_cycle`` on a run aligned to
        the pair reads (1.000), and row 13
    * - 12
@@ -225,3 +223,100 @@ was fixed in the RTL and reviewed like the plan.
        every tool reads the same enables. The unmutated runs of the mutant
        check now pass.
      - The mutant check of sign-off (its unmutated runs)
+
+4 Second review of the plan
+===========================
+
+A second review worked the cases below through the plan and the interface
+specification. Each is settled in the interface specification and covered by
+the testbench. The results are those of the RTL with an 8-entry line queue and
+the fabric reset leaving the core's count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, and what remains
+     - Covered by
+   * - 17
+     - Redirect while the fetch queue is full of old bundles. With
+       ``bundle_ready`` high at E0 the head transfers at E0, and a queue that
+       is cleared one edge late would let the next old bundle transfer at
+       E0+1. With ``bundle_ready`` low, an old bundle could stay offered.
+     - serious
+     - The edge E0 clears the queue's valid bits from the raw
+       ``redirect_valid``. A bundle transferring at E0 is old, and
+       ``bundle_valid`` is low after E0 until the target's bundle, so a
+       waiting bundle is withdrawn. Passes.
+     - Bundle checker in every run (an offered or transferred bundle after E0
+       must carry the target's ``bundle_pc``), ``test=backpressure`` (24
+       redirects at a full queue, 12 with a transfer and 12 with a withdrawal
+       at E0)
+   * - 18
+     - A miss on a line of bank 0, set 5, victim way 2 is accepted, then a
+       redirect to a line held in bank 0, set 9, way 2. If the victim tag
+       write, a beat or the new tag took the SRAM port in the cycle of the
+       target's read, a shared address or way select could read set 5 or
+       write set 9.
+     - serious
+     - A write takes the single port and the read of that cycle waits one
+       cycle, so the first bundle comes at E0+7. Passes: for each write the
+       read met it at exactly one of the five edges tried, and the target's
+       bundles and all five lines of both sets were correct afterwards.
+     - ``test=miss`` (victim tag, beat 0 and beat 1 with the new tag, each
+       placed on the edges E0-2 to E0+2)
+   * - 19
+     - ``rst_n`` rises just before an edge and the first synchronizer stage
+       resolves low there. The core leaves reset one edge later than stated,
+       and a boot redirect at the stated second edge is lost.
+     - serious
+     - The tile sends its first redirect no earlier than the fourth edge
+       after ``rst_n`` rises, which is always taken. Earlier redirects may be
+       taken or ignored. Passes with the release 50 ps before and 50 ps after
+       an edge.
+     - ``test=core_reset`` (both releases, first redirect at the fourth edge
+       of the early release)
+   * - 20
+     - Bundles of 17 words from word 0 with padding after them, starting on
+       the second line of a pair read, so that each one takes two lines that
+       come from two reads. With 8 line queue entries the stream runs at 0.774
+       bundles per cycle, and the workload at 0.986.
+     - serious
+     - One bundle per cycle is a requirement on this stream. The line queue
+       grows to 10 entries (the 4-cycle return for two lines per cycle, and 2
+       lines in use), unless a cheaper correct fix is found. Fails until that
+       change: ``padding_stream_bundles_per_cycle`` 0.774,
+       ``hit_bundles_per_cycle`` 0.986.
+     - ``test=workload`` (24 such bundles inside every hit pass, measured
+       alone and within ``hit_bundles_per_cycle``)
+   * - 21
+     - PARITY_ERRORS with one domain reset alone. A read while ``rst_n`` is
+       held low could wait for the core. After ``hresetn`` alone the fabric
+       reads 0, then the next snapshot brings back the count from before the
+       reset.
+     - minor
+     - Reads are answered from the fabric's snapshot and never wait, and
+       during a core reset they return the last snapshot. A fabric reset
+       carries a clear to the core as a clearing write does, so the register
+       reads 0 until an error counted after the reset. The read during the
+       core reset passes. The fabric reset case fails until the RTL change:
+       the register reads 2 again after the reset.
+     - ``test=parity`` (reads of the count during a core reset of 80
+       cycles), ``test=fabric_reset`` (2 errors, fabric reset, 40 reads of
+       0, then 1 after one new error)
+   * - 22
+     - Code is rewritten in memory, INVALIDATE is written and busy reads 0.
+       The walk clears the tags and the fill buffer only, so lines already in
+       the line queue, reads in flight and bundles in the fetch queue still
+       deliver the old code.
+     - minor
+     - None in hardware. The interface specification states that old code can
+       follow a walk until the next redirect, that new code follows once fetch
+       passes the queued lines, and that software causes a redirect after busy
+       reads 0. Passes: 10 old lines and then only new lines without a
+       redirect, only new code after a redirect.
+     - ``test=invalidate`` (both sequences, each line checked against the old
+       and the new code)

@@ -625,34 +625,54 @@ following table, each named by its ``test`` argument with its seed.
 Run                            Content
 =============================  ================================================================
 ``test=workload``              warm-up, three hit passes over an image of bundles of every size
-                               and start word, bundles that end at the last header before
-                               padding, 48 uncontended redirects, 56 two-line bundles aligned to
-                               the pair reads. It prints ``hit_bundles_per_cycle``,
+                               and start word, with bundles that end at the last header before
+                               padding and 28 two-line bundles (4 aligned to the pair reads, 24
+                               straddling them), 48 uncontended redirects, 56 two-line bundles
+                               aligned to the pair reads. It prints ``hit_bundles_per_cycle``,
+                               ``padding_stream_bundles_per_cycle``,
                                ``two_line_bundles_per_cycle`` and ``redirect_latency_cycles``
                                and gives the activity for power.
 ``test=miss``, seed 1          fills and replays with the cache enabled, victim choice,
-                               redirects during misses, a request held by L2 (model case M6)
+                               redirects during misses, a request held by L2 (model case M6),
+                               victim tag, beat and new tag writes placed on each edge from E0-2
+                               to E0+2 of a redirect to another set of the same bank and way
 ``test=disabled``, seed 2      lines served from the fill buffer, enable changed during a fill
                                (M3), redirect between the beats (M4), one line in two ways (M8)
-``test=invalidate``, seed 3    walks under traffic, during a fill (M5) and with redirects
+``test=invalidate``, seed 3    walks under traffic, during a fill (M5) and with redirects, code
+                               rewritten in memory before a walk, with and without a redirect
 ``test=registers``, seed 4     every register, ERROR responses, bus corner cases
 ``test=parity``, seed 5        errors in both banks in one cycle, clear then read, core reset
-``test=core_reset``, seed 6    ``rst_n`` alone in mid-traffic, redirects at e1 and e2, reset
-                               between request and beat 0 and between the beats (M2)
+                               held while the host reads the count
+``test=core_reset``, seed 6    ``rst_n`` alone in mid-traffic, redirects at e1 and e2, release
+                               50 ps before and after an edge X with the first redirect at X+3,
+                               reset between request and beat 0 and between the beats (M2)
 ``test=fabric_reset``, seed 7  ``hresetn`` alone in mid-traffic, an access in the first cycle
-                               after it, a start after a reset during a walk (M1)
-``test=backpressure``, 8, 9    random ``bundle_ready`` at every level with misses, seed 8 also
-                               changing the enable
+                               after it, a start after a reset during a walk (M1), the count
+                               cleared by the reset
+``test=backpressure``, 8, 9    redirects at a full fetch queue with ``bundle_ready`` high or low
+                               at E0, random ``bundle_ready`` at every level with misses, seed 8
+                               also changing the enable
 ``test=random``, seed 10       every stimulus at once
 ``test=saturation``, seed 11   PARITY_ERRORS held at its limit
 =============================  ================================================================
 
 ``hit_bundles_per_cycle`` is the number of bundles transferred over the number
 of cycles from the first to the last transfer of the hit passes, with
-``bundle_ready`` high. ``two_line_bundles_per_cycle`` is the same ratio over the
-two-line bundles, measured from the ninth. ``redirect_latency_cycles`` is the
-largest latency over the uncontended redirects that hit. The measured values
-are given in section 4.4.
+``bundle_ready`` high. ``padding_stream_bundles_per_cycle`` is the same ratio
+over the two-line bundles of the hit passes that straddle the pair reads, and
+``two_line_bundles_per_cycle`` over the separate run aligned to the pair reads,
+measured from its ninth bundle. Each of the three must be 1.000.
+``redirect_latency_cycles`` is the largest latency over the uncontended
+redirects that hit. The measured values are given in section 4.4.
+
+The bundle checker holds every redirect of every run to section 5 of the
+interface specification. From the edge after E0 until the first bundle of the
+new stream, a bundle that is offered or transferred must have the target's
+``bundle_pc``. The port conflict, code rewrite and full-queue cases print a
+``COVER`` line that shows what happened (the reads delayed to E0+7, the old
+and new lines delivered, the transfers and withdrawals at E0). The port
+conflict and full-queue cases fail when no read was delayed or no bundle
+transferred or was withdrawn at E0.
 
 The miss, fill, redirect, invalidate and reset rules were model-checked in
 Murphi before their RTL was written, with one model of the messages and one of
