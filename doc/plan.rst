@@ -40,8 +40,9 @@ Modes                                   ``func``, ``shift`` (both clocks at 10 n
 Port prefixes                           ``redirect_``, ``bundle_``, ``miss_``, ``refill_``,
                                         ``ahb_``, ``scan_``
 Sizing parameter                        ``FQ_DEPTH``, 3 (2 is also legal)
-Bench figures                           ``hit_bundles_per_cycle``, ``two_line_bundles_per_cycle``,
-                                        ``redirect_latency_cycles``
+Bench figures                           ``hit_bundles_per_cycle``,
+                                        ``padding_stream_bundles_per_cycle``,
+                                        ``two_line_bundles_per_cycle``, ``redirect_latency_cycles``
 ======================================  =====================================================
 
 3 Size
@@ -82,11 +83,12 @@ without logic before the first flop.
 Stage  Work done in the cycle                                                  Register written
 =====  ======================================================================  =====================================
 R      sample ``redirect_valid`` and ``redirect_pc``                           redirect register
-F1     choose the line pair (L, L+1) from redirect, sequence or replay         SRAM address and chip enable
+F1     choose line L from redirect, sequence or replay, and by credit the      SRAM address and chip enable
+       pair (L, L+1) or line L alone
 F2     read 24 macros, compare tags and parity, way select down each column,   line pair register (2 x 512 bits)
        match the fill buffer, order the banks
-W      write both lines into free line queue entries, work out each word's     line queue entries with lengths
-       length as if it were a header and each line's padding start
+W      write the lines read into free line queue entries, work out each        line queue entries with lengths
+       word's length as if it were a header and each line's padding start
 A      boundary loop on the position register, realign the header and 16 ops   position register, align register
 X      expand by the masks into 16 slots with NOP fill                         fetch queue entry
 Q      fetch queue of ``FQ_DEPTH`` entries, its head drives ``bundle_*``       output register
@@ -94,7 +96,8 @@ Q      fetch queue of ``FQ_DEPTH`` entries, its head drives ``bundle_*``       o
 
 Line L+1 always lies in the other bank. When L is set 127 of the 128-set view,
 the set of L+1 wraps to 0 and its tag is the tag of L plus one. After a
-redirect, fetch continues pair by pair, (L, L+1), (L+2, L+3) and so on.
+redirect, fetch continues in line order. The next read starts at L+2 after a
+pair read and at L+1 after a read of line L alone (section 4.4).
 
 4.2 Redirect latency
 --------------------
@@ -141,48 +144,52 @@ together with the word lengths.
 4.4 Flow control and line queue depth
 -------------------------------------
 
-Flow control is by credit from registered state. F1 issues a pair read only
-when two queue entries are free, counting the reads in F1, F2 and W. An entry
-is released at the edge at which the position leaves it, and the free count
-(``lq_free``) is a register, so the credit test starts at a flop and never
-sees the loop. An entry released at edge n is counted free at n, taken by F1
-at n+1, read at n+2, written by W at n+3 and used by the loop at n+4, so a
-line returns four cycles after its entry is released.
+Flow control is by credit from registered state, counted in lines. F1 reads
+the pair (L, L+1) when the line queue has room for two more lines, and line L
+alone when it has room for one, and the next read then starts at L+1. The room
+is the free count (``lq_free``) less the lines still in F2 and W. F2 holds two
+lines after a pair read and one after a single read (``f2_valid`` and
+``f2_single``), and W holds the lines present in the line pair register
+(``lp_valid``). Every term is a register, so the credit test starts at flops
+and never sees the loop. A single read still reads both banks and F2 drops
+line L+1, so the choice between a pair and one line does not reach the macro
+enables. Line L is read alone instead of waiting for room for two, because a
+stream of two-line bundles that straddles the pair reads would otherwise be
+one line short at every bundle.
 
-The depth follows from the fastest line consumption. Without padding a bundle
-takes at most 17 words, so the loop leaves up to 17/16 lines per cycle. Each
-line is held for the four-cycle return and for one more cycle, because it is
-the tail of one bundle and the head of the next. That is 17/16 x 5 = 5.3
-entries, and the pair rule can leave one freed entry waiting for its partner,
-so 7 entries are the least and 8 are built.
+An entry is released at the edge at which the position leaves it, and
+``lq_free`` is updated at that edge. An entry released at edge n is counted
+free at n, taken by F1 at n+1, read at n+2, written by W at n+3 and used by the
+loop at n+4, so a line returns four cycles after its entry is released.
 
-Padding raises the rate. A bundle of 17 words from word 0 followed by padding
-takes two whole lines in one cycle, which is also the most that one pair read
-per cycle supplies. When such bundles fall on the pair reads, both lines of a
-bundle come from one read, 2 x 4 = 8 entries cover the return and one bundle
-per cycle is kept. When they straddle the pair reads, every bundle waits for
-the second read of its lines, and a stream of them loses cycles with 8
-entries. This is an accepted limit of the sizing, because it needs
-consecutive branch targets of 16 ops each. Each further entry would cost
-about 640 flops (a line with its word ends, padding start and address), a
-wider select in the wire-bound realigner and a wider entry field in the
-position register, and no deeper queue was built or measured.
+The depth follows from the fastest line consumption. A bundle lies within two
+consecutive lines, and a bundle of 17 words from word 0 followed by padding
+leaves both of its lines in one cycle, so the loop releases at most two lines
+per cycle. Let I(c) be the number of lines issued by F1 up to edge c and R(c)
+the number released by the loop up to edge c. On hits F1 issues up to two
+lines per cycle within the credit, so I(c+1) = min(I(c)+2, R(c)+8). The lines
+issued at edge c+1 are first used by the loop in the cycle after edge c+3, and
+in that cycle the loop needs at most R(c+3)+2 lines. The credit term covers
+this, because R(c+3) is at most R(c)+6. The term I(c)+2 covers it by
+induction, because I(c) is at least R(c+2)+2 and R(c+3) at most R(c+2)+2. The
+loop therefore never waits for a line on hits with
+``bundle_ready`` high, on any stream, including two-line bundles that straddle
+the pair reads and 16-op bundles at word 0 followed by 15 words of padding.
+Three cycles of two lines and the two lines in use make 8 entries, the least
+for this rate, and 8 are built.
 
-The figures measured on the RTL with 8 entries and ``FQ_DEPTH`` = 3 are given
-in the following table. The stress stream is a separate run that is not part
-of the testbench.
+The figures measured by ``test=workload`` on the RTL with 8 entries and
+``FQ_DEPTH`` = 3 are given in the following table.
 
-====================================================================  =================  =======
-Stream (all hits, ``bundle_ready`` high) or figure                    Source             Value
-====================================================================  =================  =======
-``hit_bundles_per_cycle``, bundles of every size and start word       ``test=workload``  1.000
-``two_line_bundles_per_cycle``, aligned to the pair reads             ``test=workload``  1.000
-``redirect_latency_cycles``                                           ``test=workload``  6
-Two-line bundles back to back, aligned to the pair reads              stress stream      1.000
-Two-line bundles back to back, straddling the pair reads              stress stream      0.762
-Runs of exactly three two-line bundles, straddling the pair reads     stress stream      0.925
-Runs of one to three two-line bundles between long bundles            stress stream      1.000
-====================================================================  =================  =======
+======================================  =======================================================  =======
+Figure                                  Stream (all hits, ``bundle_ready`` high)                 Value
+======================================  =======================================================  =======
+``hit_bundles_per_cycle``               bundles of every size and start word, padding and        1.000
+                                        two-line bundles included
+``padding_stream_bundles_per_cycle``    two-line bundles straddling the pair reads               1.000
+``two_line_bundles_per_cycle``          two-line bundles aligned to the pair reads               1.000
+``redirect_latency_cycles``             uncontended redirects that hit                           6
+======================================  =======================================================  =======
 
 The stages A and X hold their contents when the fetch queue is full. The hold
 is formed from ``bundle_ready`` and the registered queue occupancy, so that one
@@ -215,9 +222,10 @@ estimate and is timed with a 10% derate. Each macro has one port, and a write
 One miss is outstanding at a time, and it is requested only for the oldest
 line that the line queue still lacks. A pair whose line 0 hits and line 1
 misses appends line 0 only, and a pair whose line 0 misses appends nothing.
-Reads issued after the missing line are dropped. After the fill, fetch replays
-from the missing line, and the replay hits the fill buffer, so the line queue
-always holds lines in order.
+A read of line L alone appends L or misses on L, and the lookup of L+1 in the
+other bank is ignored, parity errors included. Reads issued after the missing
+line are dropped. After the fill, fetch replays from the missing line, and the
+replay hits the fill buffer, so the line queue always holds lines in order.
 
 When the request is accepted, the victim's tag is written invalid and the
 enable is sampled for the whole fill. The two beats are written to the victim
@@ -246,10 +254,15 @@ asynchronous reset. Data registers that need no reset (line data, ops) have
 none, and every control register is reset.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer (``talus_reset_sync``). The core domain leaves reset at the second
-``clk`` edge after ``rst_n`` rises (e2). The redirect register has no reset, so
-the redirect it samples at e2 is taken, while one sampled at e1 meets logic
-that is still in reset. ``bundle_valid``, ``miss_valid`` and ``refill_ready``
+synchronizer (``talus_reset_sync``). Call e1 to e4 the first to fourth
+``clk`` edges after ``rst_n`` rises. The core domain leaves reset at e2, or at
+e3 when ``rst_n`` rises within the sampling window of e1 and the first stage
+resolves low there. The redirect register has no reset, so the redirect that
+it samples at the edge at which the core leaves reset is taken, while one
+sampled earlier meets logic that is still in reset. A redirect is therefore
+guaranteed only from e4 on, which leaves one edge of margin, and the tile
+sends its first redirect no earlier. A redirect before e4 may be taken or
+ignored. ``bundle_valid``, ``miss_valid`` and ``refill_ready``
 are gated with the synchronizer output, so they fall as soon as ``rst_n`` falls.
 In test mode ``scan_mode`` selects the raw ``rst_n`` in place of the
 synchronized reset.
@@ -258,7 +271,10 @@ synchronized reset.
 ``hclk``, so it is a timed input with the AHB-Lite budget, and the slave takes
 an address phase at the first ``hclk`` edge at which it is high. No
 synchronizer is placed on ``hresetn``, because it would hold the slave in reset
-for the master's first transfer.
+for the master's first transfer. A fabric reset alone clears CTRL, and the
+core then runs with the cache disabled. The reset also leaves a clear of the
+parity count pending, as a clearing write does, and PARITY_ERRORS reads 0
+until an error counted after the reset arrives.
 
 8 Crossings
 ===========
@@ -289,7 +305,7 @@ is sampled.
    * - Count clear
      - fabric to core
      - carried by the snapshot handshake, and the register reads 0 from the
-       clearing write onward
+       clearing write or the fabric reset onward
 
 A Gray-coded count is not used, because a clear, a step of two in one cycle
 and a core reset all move several bits at once. The acknowledge synchronizers
