@@ -36,8 +36,9 @@ section 16.
        issue the next pair in time, and 4 bundles leave in 5 cycles (about
        0.8 bundles per cycle, 10.3 Gops/s).
      - serious
-     - 8-entry circular line queue (7 is the least), credit from registered
-       state counting the reads in F1, F2 and W.
+     - 8-entry circular line queue, credit from registered state counting
+       the reads in F1, F2 and W. The credit is counted by line since row 20,
+       and 8 entries are then the least for two lines per cycle.
      - ``test=workload``, ``hit_bundles_per_cycle`` (1.000 measured)
    * - 2
      - A bundle at words 0 to 9, padding in words 10 to 15, the next bundle at
@@ -68,11 +69,12 @@ section 16.
      - serious
      - ``hresetn`` follows the AHB rule and is timed with the AHB budget, so
        the slave is live at the first edge. ``rst_n`` keeps its synchronizer,
-       and the interface states that the first redirect is taken at the second
-       ``clk`` edge after ``rst_n`` rises.
+       and the interface states the first edge at which a redirect is taken.
+       Row 19 moves that edge from the second to the fourth ``clk`` edge after
+       ``rst_n`` rises, and supersedes this row on that point.
      - ``test=fabric_reset`` (an access in the first cycle after
-       ``hresetn``), ``test=core_reset`` (a redirect at e2, taken, and at e1,
-       ignored)
+       ``hresetn``), ``test=core_reset`` (after a release clear of an edge, a
+       redirect at e2, taken, and at e1, ignored)
    * - 5
      - L2 accepts a miss for line X and beat 0 is taken, then ``rst_n`` alone.
        After the reset a miss for Y takes X's beat 1 as Y's low half, and
@@ -140,12 +142,15 @@ section 16.
      - Hits with ``bundle_ready`` high and a run of 17-word bundles that each
        start a line and end in padding after one word of the next line. Each
        bundle frees two lines at once, and when the run falls across the pair
-       reads an 8-entry queue cannot keep one bundle per cycle.
+       reads an 8-entry queue with credit by pairs cannot keep one bundle per
+       cycle.
      - minor
-     - None at first, for the cost of a further entry. Reversed by row 20,
-       which makes one bundle per cycle a requirement on this stream too.
-     - ``test=workload``, ``two_line_bundles_per_cycle`` on a run aligned to
-       the pair reads (1.000), and row 13
+     - None at first, for the cost of a further entry. Superseded by row 20,
+       which makes one bundle per cycle a requirement on this stream and
+       meets it with credit by line in the same 8 entries.
+     - ``test=workload``, ``padding_stream_bundles_per_cycle`` on the run
+       straddling the pair reads (1.000) and ``two_line_bundles_per_cycle``
+       on the run aligned to them (1.000)
    * - 12
      - Software changes code and writes INVALIDATE while a walk is ending.
        Fetch resumes when the walk ends, a few cycles before busy falls, and
@@ -153,9 +158,9 @@ section 16.
        that window can hold old code.
      - minor
      - None in hardware. The interface specification states that software
-       waits for busy to read 0 before it starts another walk, and that
-       changed code is fetched anew only after a redirect that follows the
-       end of the walk.
+       waits for busy to read 0 before it starts another walk, and then
+       causes a redirect, after which only the new code is delivered. Row 22
+       states what is delivered without that redirect.
      - ``test=invalidate`` (walks started at random moments),
        ``test=registers`` (random transfers against a register model)
 
@@ -184,11 +189,12 @@ was fixed in the RTL and reviewed like the plan.
      - Entries are released at the edge the position leaves them, and a
        released entry is used four edges later. The free count stays a
        register. The workload and two-line bundles aligned to the pair reads
-       now reach 1.000. Streams of two-line bundles that straddle the pair
-       reads still lose cycles (0.762 back to back, 0.925 in runs of exactly
-       three, measured on a stress stream outside the testbench), which is the
-       accepted limit of row 11.
-     - ``test=workload``, ``hit_bundles_per_cycle`` and
+       then reached 1.000. Streams of two-line bundles that straddle the pair
+       reads still lost cycles with credit by pairs, which row 11 accepted.
+       Row 20 resolves that limit with credit by line, and every stream now
+       runs at one bundle per cycle.
+     - ``test=workload``, ``hit_bundles_per_cycle``,
+       ``padding_stream_bundles_per_cycle`` and
        ``two_line_bundles_per_cycle``
    * - 14
      - Model case M1. A fabric reset during a walk, CTRL written in the
@@ -229,8 +235,9 @@ was fixed in the RTL and reviewed like the plan.
 
 A second review worked the cases below through the plan and the interface
 specification. Each is settled in the interface specification and covered by
-the testbench. The results are those of the RTL with an 8-entry line queue and
-the fabric reset leaving the core's count.
+the testbench. Rows 20 and 21 failed on the RTL as it then stood and were
+fixed in it. The results are those of the RTL with credit by line, the
+8-entry line queue and a fabric reset that clears the count.
 
 .. list-table::
    :header-rows: 1
@@ -276,22 +283,28 @@ the fabric reset leaving the core's count.
      - The tile sends its first redirect no earlier than the fourth edge
        after ``rst_n`` rises, which is always taken. Earlier redirects may be
        taken or ignored. Passes with the release 50 ps before and 50 ps after
-       an edge.
+       an edge. This row supersedes the second edge stated in row 4.
      - ``test=core_reset`` (both releases, first redirect at the fourth edge
        of the early release)
    * - 20
      - Bundles of 17 words from word 0 with padding after them, starting on
        the second line of a pair read, so that each one takes two lines that
-       come from two reads. With 8 line queue entries the stream runs at 0.774
-       bundles per cycle, and the workload at 0.986.
+       come from two reads. With credit by pairs and 8 line queue entries the
+       stream ran at 0.774 bundles per cycle, and the workload at 0.986.
      - serious
-     - One bundle per cycle is a requirement on this stream. The line queue
-       grows to 10 entries (the 4-cycle return for two lines per cycle, and 2
-       lines in use), unless a cheaper correct fix is found. Fails until that
-       change: ``padding_stream_bundles_per_cycle`` 0.774,
-       ``hit_bundles_per_cycle`` 0.986.
+     - One bundle per cycle is a requirement on this stream. Credit is
+       counted by line in place of the 10-entry queue first proposed. F1
+       reads line L alone when the queue has room for one line, and the next
+       pair starts at L+1. Then I(c+1) = min(I(c)+2, R(c)+8), and the loop
+       needs at most R(c+3)+2 lines, so the 8 entries keep one bundle per
+       cycle on every stream (Talus-IC architecture plan, section 4.4).
+       Passes: ``padding_stream_bundles_per_cycle``,
+       ``hit_bundles_per_cycle`` and ``two_line_bundles_per_cycle`` 1.000,
+       ``redirect_latency_cycles`` 6. This row supersedes the accepted limit
+       of rows 11 and 13.
      - ``test=workload`` (24 such bundles inside every hit pass, measured
-       alone and within ``hit_bundles_per_cycle``)
+       alone and within ``hit_bundles_per_cycle``), the fetch pipeline model
+       with credit by line
    * - 21
      - PARITY_ERRORS with one domain reset alone. A read while ``rst_n`` is
        held low could wait for the core. After ``hresetn`` alone the fabric
@@ -302,8 +315,9 @@ the fabric reset leaving the core's count.
        during a core reset they return the last snapshot. A fabric reset
        carries a clear to the core as a clearing write does, so the register
        reads 0 until an error counted after the reset. The read during the
-       core reset passes. The fabric reset case fails until the RTL change:
-       the register reads 2 again after the reset.
+       core reset passes. The fabric reset case failed at first (the register
+       read 2 again after the reset) and passes since the fabric reset leaves
+       a count clear pending.
      - ``test=parity`` (reads of the count during a core reset of 80
        cycles), ``test=fabric_reset`` (2 errors, fabric reset, 40 reads of
        0, then 1 after one new error)
@@ -316,7 +330,7 @@ the fabric reset leaving the core's count.
      - None in hardware. The interface specification states that old code can
        follow a walk until the next redirect, that new code follows once fetch
        passes the queued lines, and that software causes a redirect after busy
-       reads 0. Passes: 10 old lines and then only new lines without a
+       reads 0. Passes: old lines and then only new lines without a
        redirect, only new code after a redirect.
      - ``test=invalidate`` (both sequences, each line checked against the old
        and the new code)
