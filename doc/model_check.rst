@@ -13,7 +13,7 @@ The following table gives the two models and their last run (4 threads).
 Model                       Size                                    States      Time
 ==========================  ======================================  ==========  =======
 ``talus_messages.m``        3 lines, 1 set, 2 ways, 1 reset each    5,245,180   40 s
-``talus_fetch.m``           4 lines, 2 banks of 1 set and 1 way     246,958     31 s
+``talus_fetch.m``           4 lines, 2 banks of 1 set and 1 way     284,914     36 s
 ==========================  ======================================  ==========  =======
 
 17.1 Message model
@@ -57,12 +57,17 @@ clock edge per step, with the redirect, the lines consumed by the boundary
 loop (0 to 2), the L2 handshake, the synchronized enable and an invalidate
 start chosen freely each cycle. The tag and data macros are read at the
 edge that ends F1, the fill buffer is matched at the edge that ends F2, and
-the line pair enters the 8-entry line queue at the edge that ends W. The
+the lines read enter the 8-entry line queue at the edge that ends W. The
 line queue is a counter, and every line that enters it is checked against
-the next expected line of the stream and against memory. The credit rule,
-the replay from the missing line, the redirect flush and the walk are as
-sections 4 and 6 state. The only stalls are the credit rule, a
-pending or running walk, a miss in flight and an array write in the cycle.
+the next expected line of the stream and against memory. The credit is
+counted in lines from registered state. F1 counts two lines for a pair read
+in F2, one for a single read, and one for each line present in the line
+pair register, and compares the sum with the free entries. It reads the pair
+(L, L+1) when two more lines fit and line L alone when one fits, and the
+next read then starts at L+1. The replay from the missing line, the redirect
+flush and the walk are as sections 4 and 6 state. The only stalls are the
+credit rule, a pending or running walk, a miss in flight and an array write
+in the cycle.
 
 The model checks that every line entering the queue equals memory and is
 the next line of the stream after the latest redirect, that the queue never
@@ -92,9 +97,15 @@ Fill buffer
    line per fill.
 
 Array port
-   A pair read reads both banks, so F1 issues no read at an edge at which
-   any tag or data macro is written (victim invalidation, beat write, tag
-   write, walk). The stall is known one cycle ahead from registered state.
+   Every read reads both banks, a single read too, so F1 issues no read at
+   an edge at which any tag or data macro is written (victim invalidation,
+   beat write, tag write, walk). The stall is known one cycle ahead from
+   registered state.
+
+Single read
+   F2 drops line L+1 of a single read. Only line L can be appended or
+   missed. A miss of L+1 in that read is not a miss of the stream, and the
+   next read starts at L+1 and looks it up again.
 
 Miss while a fill is outstanding
    A miss found in F2 while miss control is busy, or while a walk is
