@@ -60,10 +60,11 @@ clock arrival at the block's registers. In scan shift both clocks run at
 
 ``rst_n`` can be asserted at any time, asynchronously. The block releases it
 through its own two-stage synchronizer and leaves reset at the second ``clk``
-edge after ``rst_n`` rises. That edge is the first at which a redirect is
-taken, and a redirect at any earlier edge is ignored. The core must therefore
-issue its boot redirect no earlier than the second ``clk`` edge after ``rst_n``
-rises. After every core reset the block walks its tags for 64 cycles before
+edge after ``rst_n`` rises, or one edge later when ``rst_n`` rises within the
+sampling window of the first edge. A redirect sampled at the fourth ``clk``
+edge after ``rst_n`` rises or later is always taken, and an earlier one may be
+taken or ignored. The core must therefore issue its boot redirect no earlier
+than the fourth ``clk`` edge after ``rst_n`` rises. After every core reset the block walks its tags for 64 cycles before
 the first lookup, so the first bundle comes after that walk and a miss.
 
 A core reset must reset both L2 channels at both ends. The tile resets L2's
