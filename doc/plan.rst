@@ -659,9 +659,10 @@ Run                            Content
 ``test=registers``, seed 4     every register, ERROR responses, bus corner cases
 ``test=parity``, seed 5        errors in both banks in one cycle, clear then read, core reset
                                held while the host reads the count
-``test=core_reset``, seed 6    ``rst_n`` alone in mid-traffic, redirects at e1 and e2, release
-                               50 ps before and after an edge X with the first redirect at X+3,
-                               reset between request and beat 0 and between the beats (M2)
+``test=core_reset``, seed 6    ``rst_n`` alone in mid-traffic, redirects at e1 (ignored) and e2
+                               (taken) after a release clear of an edge, release 50 ps before
+                               and after an edge X with the first redirect at X+3, reset
+                               between request and beat 0 and between the beats (M2)
 ``test=fabric_reset``, seed 7  ``hresetn`` alone in mid-traffic, an access in the first cycle
                                after it, a start after a reset during a walk (M1), the count
                                cleared by the reset
