@@ -194,9 +194,9 @@ signoff: gds
 
 # Project checks. Each is a target of its own, and own-checks runs them
 # all and fails if any fails.
-OWN_CHECKS += check-scan-shift check-reset-x check-targets
+OWN_CHECKS += check-scan-shift check-reset-x check-targets check-clocks
 
-.PHONY: own-checks check-scan-shift check-reset-x check-targets
+.PHONY: own-checks check-scan-shift check-reset-x check-targets check-clocks
 
 own-checks:
 	@failed=""; \
@@ -213,6 +213,9 @@ check-reset-x:
 
 check-targets:
 	$(OPENROAD) scripts/check_targets.tcl
+
+check-clocks:
+	$(OPENROAD) scripts/check_clocks.tcl
 
 # IR feed points for the sign-off power check (committed, regenerated here)
 .PHONY: power-sources

@@ -107,3 +107,104 @@ proc load_design {input sdc} {
     set_dont_use $::dont_use_cells
     read_sdc $sdc
 }
+
+# ----------------------------------------------------------------------
+# Clock arrivals, shared by the tree stage and the clock report
+# ----------------------------------------------------------------------
+
+# Clock arrival at a register pin for each clock and corner, the middle of
+# its early and late rise latency, as a dict keyed by {clock corner}
+proc pin_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found  {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+                dict lappend found [list $clock $corner] [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    set middle {}
+    dict for {key values} $found {
+        dict set middle $key [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+    }
+    return $middle
+}
+
+# Registers on functional port paths, as a dict of instance names. Clocks,
+# the raw reset and the scan ports reach every register and are left out.
+proc port_register_names {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(rst_n|scan_.*)$} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set names {}
+    foreach inst [concat \
+            [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+            [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+        dict set names [get_full_name $inst] 1
+    }
+    return $names
+}
+
+# Arrival table by clock, corner and group (registers, port registers,
+# macros), with offsets from the mean register arrival. Returns a dict
+# {clock corner group} -> {count mean min max spread} in ps.
+proc clock_arrival_table {port_registers} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set inst  [get_full_name [$pin instance]]
+        set group registers
+        if {[get_name [[$pin instance] cell]] in $::macro_names} {
+            set group macros
+        }
+        dict for {key value} [pin_arrival $pin] {
+            dict lappend arrivals [list {*}$key $group] $value
+            if {[dict exists $port_registers $inst]} {
+                dict lappend arrivals [list {*}$key ports] $value
+            }
+        }
+    }
+    set table {}
+    foreach clock {clk hclk} {
+        foreach corner {slow fast} {
+            if {![dict exists $arrivals [list $clock $corner registers]]} continue
+            set values [dict get $arrivals [list $clock $corner registers]]
+            set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            foreach group {registers ports macros} {
+                if {![dict exists $arrivals [list $clock $corner $group]]} continue
+                set values  [dict get $arrivals [list $clock $corner $group]]
+                set low     [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+                set high    [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+                dict set table [list $clock $corner $group] [list [llength $values] \
+                    [sta::time_sta_ui $mean] [sta::time_sta_ui $low] [sta::time_sta_ui $high] \
+                    [sta::time_sta_ui [expr {$high - $low}]]]
+            }
+        }
+    }
+    return $table
+}
+
+proc write_clock_arrival_table {table path} {
+    set file [open $path w]
+    puts $file [format "%-6s %-6s %-10s %7s %10s %10s %10s %10s" \
+        clock corner sinks count "mean (ps)" "min (ps)" "max (ps)" "skew (ps)"]
+    dict for {key row} $table {
+        lassign $row count mean low high spread
+        puts $file [format "%-6s %-6s %-10s %7d %10.1f %+10.1f %+10.1f %10.1f" {*}$key $count $mean $low $high $spread]
+    }
+    puts $file ""
+    puts $file "min and max are offsets from the mean arrival at the registers, skew is max - min"
+    close $file
+}

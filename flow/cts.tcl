@@ -281,42 +281,7 @@ read_sdc flow/talus_func.sdc
 # Port register balance
 # ----------------------------------------------------------------------
 
-# Clock arrival at a pin for each clock and corner, the middle of its
-# early and late rise latency
-proc pin_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set found  {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-                dict lappend found [list $clock $corner] [$path arrival]
-            }
-        }
-        $paths finish
-    }
-    set middle {}
-    dict for {key values} $found {
-        dict set middle $key [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
-    }
-    return $middle
-}
-
-# Registers on port paths. Scan enable, test mode and the raw reset reach
-# every register and are left out.
-set budget_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en scan_mode rst_n}} {
-        lappend budget_inputs $port
-    }
-}
-set port_registers {}
-foreach inst [concat \
-        [get_fanout -from $budget_inputs -flat -endpoints_only -only_cells] \
-        [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
-    dict set port_registers [get_full_name $inst] 1
-}
+set port_registers [port_register_names]
 
 # Offsets of the port registers from the mean register arrival of clk at
 # the slow corner, each as {offset pin}
@@ -343,7 +308,9 @@ proc port_offsets {} {
 
 # Port registers clocked well before the mean are moved behind a buffer
 # on their own leaf net, one buffer a round, which delays them by about
-# one buffer stage. A late register cannot be helped this way and is left.
+# one buffer stage. Moving late registers one level up the tree was tried
+# and left the spread as it was (+45 ps slow, +84 ps fast), so late ones
+# stay.
 set skew_buffer   BUFx4_ASAP7_75t_L
 set early_limit   [sta::time_ui_sta 15]
 set skew_buffers  0
@@ -444,44 +411,8 @@ close $report
 puts [exec cat $reports_dir/7_cts_summary.txt]
 
 # Arrivals by clock and corner at registers, port registers and macros
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-    set inst  [get_full_name [$pin instance]]
-    set group registers
-    if {[get_name [[$pin instance] cell]] in $macro_names} {
-        set group macros
-    }
-    dict for {key value} [pin_arrival $pin] {
-        dict lappend arrivals [list {*}$key $group] $value
-        if {[dict exists $port_registers $inst]} {
-            dict lappend arrivals [list {*}$key ports] $value
-        }
-    }
-}
-
-set report [open $reports_dir/7_cts_clock.txt w]
-puts $report [format "%-6s %-6s %-10s %7s %10s %10s %10s" \
-    clock corner sinks count "mean (ps)" "min (ps)" "max (ps)"]
-foreach clock {clk hclk} {
-    foreach corner {slow fast} {
-        if {![dict exists $arrivals [list $clock $corner registers]]} continue
-        set values [dict get $arrivals [list $clock $corner registers]]
-        set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        foreach group {registers ports macros} {
-            if {![dict exists $arrivals [list $clock $corner $group]]} continue
-            set values [dict get $arrivals [list $clock $corner $group]]
-            set offsets [lmap value $values {expr {$value - $mean}}]
-            puts $report [format "%-6s %-6s %-10s %7d %10.1f %+10.1f %+10.1f" \
-                $clock $corner $group [llength $values] [ps $mean] \
-                [ps [tcl::mathfunc::min {*}$offsets]] [ps [tcl::mathfunc::max {*}$offsets]]]
-        }
-    }
-}
-puts $report ""
-puts $report "min and max are offsets from the mean arrival at the registers"
-close $report
+write_clock_arrival_table [clock_arrival_table $port_registers] $reports_dir/7_cts_clock.txt
 puts [exec cat $reports_dir/7_cts_clock.txt]
-
 
 set report $reports_dir/7_cts_timing.txt
 report_clock_latency -digits 1 > $report

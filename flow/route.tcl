@@ -67,7 +67,9 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 5 -max_utilization 70
-    repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -max_utilization 70
+    # The margin matches the tree stage's. At 15 ps and a 5% buffer cap the
+    # repair stopped with RSZ-0060 on the macro inputs.
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_utilization 70
     global_route -start_incremental
     detailed_placement
     global_connect

@@ -31,7 +31,7 @@ foreach path [concat $pin_files $start_db] {
     }
 }
 
-# Latest stage, and the routed database for the clock arrivals
+# Latest stage of the flow
 set design_db ""
 foreach stage {final 8_route 7_cts 6_stitch 5_place} {
     if {[file readable $build_dir/$stage.odb]} {
@@ -153,81 +153,6 @@ foreach path $pin_files {
         }
     }
     verdict $ordered "pins of [file tail $path] in file order"
-}
-
-# ----------------------------------------------------------------------
-# Port registers against the mean clock arrival
-# ----------------------------------------------------------------------
-
-proc register_of {pin} {
-    set inst [$pin instance]
-    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
-        return ""
-    }
-    return [get_full_name $inst]
-}
-
-if {!$routed} {
-    verdict 0 "port register skew: not yet measurable (no routed database)"
-} else {
-    set spef $build_dir/reports/targets.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    set_propagated_clock [all_clocks]
-
-    # Functional interface ports; clocks, the asynchronous reset and the
-    # shift ports are left out
-    set inputs  {}
-    set outputs {}
-    foreach port [all_inputs] {
-        if {![regexp {^(clk|hclk|rst_n|scan_.*)$} [get_full_name $port]]} {
-            lappend inputs $port
-        }
-    }
-    foreach port [all_outputs] {
-        if {![string match scan_out* [get_full_name $port]]} {
-            lappend outputs $port
-        }
-    }
-    set port_registers [dict create]
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                        [get_fanin -to $outputs -startpoints_only -flat]] {
-        set name [register_of $pin]
-        if {$name ne ""} {
-            dict set port_registers $name 1
-        }
-    }
-
-    foreach clock {clk hclk} {
-        foreach side {max min} {
-            set total 0.0
-            set count 0
-            set arrivals {}
-            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                set name [register_of $pin]
-                if {$name eq ""} continue
-                set arrival [get_property $pin arrival_${side}_rise]
-                set total [expr {$total + $arrival}]
-                incr count
-                if {[dict exists $port_registers $name]} {
-                    lappend arrivals $arrival
-                }
-            }
-            if {![llength $arrivals]} {
-                verdict 0 "$clock: no port register found"
-                continue
-            }
-            set mean  [expr {$total / $count}]
-            set worst 0.0
-            foreach arrival $arrivals {
-                set worst [expr {max($worst, abs($arrival - $mean))}]
-            }
-            verdict [expr {$worst <= 30.0}] [format "%s %s arrival: %d port registers within %.1f ps of the mean %.1f ps (30)" \
-                                                 $clock [expr {$side eq "max" ? "late" : "early"}] [llength $arrivals] $worst $mean]
-        }
-    }
 }
 
 # ----------------------------------------------------------------------
