@@ -57,21 +57,28 @@ reason = "scan_mode selects the raw rst_n so that the tester controls the core r
 # Levels and handshake requests into the core
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_ahb.ctrl_enable", "u_ahb.invalidate_req", "u_ahb.snapshot_req"]
-gated_by = ["u_core_reset.stage2"]
+from     = ["u_ahb.ctrl_enable_reg", "u_ahb.invalidate_req_reg", "u_ahb.snapshot_req_reg"]
+gated_by = ["u_core_reset.stage2_reg"]
 reason   = "enable level and four-phase requests from the fabric, each through two stages"
 
 # Handshake acknowledges into the fabric
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs_core.invalidate_ack", "u_regs_core.snapshot_ack"]
+from   = ["u_regs_core.invalidate_ack_reg", "u_regs_core.snapshot_ack_reg"]
 reason = "four-phase acknowledges from the core, each through two stages"
 
 # Held data behind the handshakes
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb.snapshot_clear", "u_regs_core.snapshot_count"]
-reason = "held while the request or acknowledge that qualifies it is stable"
+from   = ["u_ahb.snapshot_clear_reg"]
+to     = ["u_regs_core.clear_sampled_reg"]
+reason = "the clear flag is held while the snapshot request is up, and the core samples it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs_core.snapshot_count[*]_reg"]
+to     = ["u_ahb.parity_value[*]_reg"]
+reason = "the count is held from the snapshot until the request falls, and the fabric samples it on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------
 # Scan
@@ -107,6 +114,11 @@ reason = "CTRL and INVALIDATE use write data bit 0 only, and a write to PARITY_E
 what   = "unread_input"
 names  = ["ahb_htrans[0]", "redirect_pc[0]", "redirect_pc[1]"]
 reason = "SEQ is handled as NONSEQ and BUSY as IDLE, so only htrans[1] is read; the byte offset of a redirect target is ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["bundle_pc[0]", "bundle_pc[1]"]
+reason = "bundle_pc is the byte address of a word-aligned header"
 
 [[allow]]
 what   = "constant_output"
