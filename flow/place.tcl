@@ -42,6 +42,41 @@ global_placement \
     -timing_driven \
     -routability_driven
 
+# Stray logic
+# The routability pass pushes some way-select gates out of the crowded
+# channels into the east strip and the corners, up to 200 um from every
+# cell they connect to (-183 ps on the way select). Each logic gate more
+# than 40 um from the median of its neighbours on small nets is put back
+# at that median, and legalization finds it a place nearby.
+set block [ord::get_db_block]
+set strays 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isFixed]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 3} continue
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) > 40 * [$block getDbUnitsPerMicron]} {
+        $inst setLocation $x $y
+        incr strays
+    }
+}
+puts "stray logic: $strays gates moved back to their neighbours"
+detailed_placement
+
 # ----------------------------------------------------------------------
 # Repair and timing
 # ----------------------------------------------------------------------
