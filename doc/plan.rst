@@ -648,10 +648,12 @@ Run                            Content
                                ``padding_stream_bundles_per_cycle``,
                                ``two_line_bundles_per_cycle`` and ``redirect_latency_cycles``
                                and gives the activity for power.
-``test=miss``, seed 1          fills and replays with the cache enabled, victim choice,
-                               redirects during misses, a request held by L2 (model case M6),
-                               victim tag, beat and new tag writes placed on each edge from E0-2
-                               to E0+2 of a redirect to another set of the same bank and way
+``test=miss``, seed 1          fills and replays with the cache enabled, victim choice in a full
+                               set by the pointer and by a parity error, checked by the lookups
+                               that follow, redirects during misses, a request held by L2 (model
+                               case M6), victim tag, beat and new tag writes placed on each edge
+                               from E0-2 to E0+2 of a redirect to another set of the same bank
+                               and way
 ``test=disabled``, seed 2      lines served from the fill buffer, enable changed during a fill
                                (M3), redirect between the beats (M4), one line in two ways (M8)
 ``test=invalidate``, seed 3    walks under traffic, during a fill (M5) and with redirects, code
@@ -687,7 +689,8 @@ interface specification. From the edge after E0 until the first bundle of the
 new stream, a bundle that is offered or transferred must have the target's
 ``bundle_pc``. The port conflict, code rewrite and full-queue cases print a
 ``COVER`` line that shows what happened (the reads delayed to E0+7, the old
-and new lines delivered, the transfers and withdrawals at E0). The port
+and new lines delivered, the transfers and withdrawals at E0), and so does the
+victim choice case (the pointer's first way and the hits and misses). The port
 conflict and full-queue cases fail when no read was delayed or no bundle
 transferred or was withdrawn at E0.
 

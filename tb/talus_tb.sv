@@ -597,6 +597,7 @@ module talus_tb;
   task automatic victim_between_beats();
     logic [25:0] resident [4];
     logic [25:0] incoming;
+    logic [25:0] elsewhere;
     logic [6:0]  index;
     int          stalled;
     int          victim;
@@ -649,12 +650,16 @@ module talus_tb;
       report_error($sformatf("%0d of the 4 resident lines stalled while the fill of %07h was between beats, expected 1 (the victim)",
                              stalled, incoming));
     end
+
+    // Away from the set before beat 1, because a stalled lookup of the
+    // victim's old line would fill it again once the fill is complete. The
+    // new stream starts 32 sets further on, so it evicts nothing of this set.
+    elsewhere = random_filler_line();
+    redirect(line_address({elsewhere[25:7], index + 7'd64}));
     u_l2.hold_second = 1'b0;
-    wait_bundles(2, 400, "after the victim fill");
+    wait_bundles(2, 400, "fill buffer moved on");
 
     // The new line was allocated and the victim was not kept
-    redirect(line_address(random_filler_line()));
-    wait_bundles(2, 400, "fill buffer moved on");
     quiesce();
     requests        = u_l2.requests_of(incoming);
     redirect(line_address(incoming));
@@ -810,6 +815,211 @@ module talus_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Victim choice in one set of one bank
+  // ----------------------------------------------------------------------------
+
+  // The set model follows the victim rule of the interface specification. The
+  // pointer's value at the start is not specified, so the first victim that it
+  // chooses is found by lookups between the beats of that fill, and every
+  // later victim is predicted from it.
+  localparam logic [25:0] VICTIM_LINE = 26'h0100000;
+
+  logic [25:0] set_line [4];
+  bit          set_valid [4];
+  int          bank_pointer = 0;
+
+  function automatic void clear_set_model();
+    for (int way = 0; way < 4; way++) begin
+      set_valid[way] = 1'b0;
+    end
+  endfunction
+
+  function automatic bit set_holds(input logic [25:0] line);
+    for (int way = 0; way < 4; way++) begin
+      if (set_valid[way] && set_line[way] == line) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Invalid way with correct parity, else a way with a parity error, else
+  // the pointer, which then advances
+  function automatic int set_fill(input logic [25:0] line, input logic [3:0] error);
+    int victim;
+    victim = -1;
+    for (int way = 3; way >= 0; way--) begin
+      if (!set_valid[way] && !error[way]) begin
+        victim = way;
+      end
+    end
+    if (victim < 0) begin
+      for (int way = 3; way >= 0; way--) begin
+        if (error[way]) begin
+          victim = way;
+        end
+      end
+    end
+    if (victim < 0) begin
+      victim       = bank_pointer;
+      bank_pointer = (bank_pointer + 1) % 4;
+    end
+    set_line[victim]  = line;
+    set_valid[victim] = 1'b1;
+    return victim;
+  endfunction
+
+  // Empty cache, with the lines at PARK_LINE filled again
+  task automatic empty_cache(input string what);
+    u_ahb.write_register(INVALIDATE, 32'd1);
+    wait_invalidate_done(400, what);
+    redirect(line_address(PARK_LINE));
+    cycles(30);
+    wait_quiet(2000, what);
+    clear_set_model();
+  endtask
+
+  // Fill held between its beats. The victim's tag is already invalid, so of
+  // the lines in the set only the victim's old line stalls.
+  task automatic find_victim(input logic [25:0] line, output int victim);
+    int stalled;
+
+    stalled          = 0;
+    victim           = -1;
+    u_l2.hold_second = 1'b1;
+    redirect(line_address(line));
+    wait_l2_state(L2_SECOND_WAIT, line, 400, "victim choice");
+    ready_percent = 100;
+    for (int way = 0; way < 4; way++) begin
+      redirect(line_address(set_line[way]));
+      cycles(16);
+      if (u_checker.stream_bundles == 0) begin
+        stalled++;
+        victim = way;
+      end
+    end
+
+    ready_percent = 0;
+    redirect(line_address(PARK_LINE));
+    cycles(2);
+    u_l2.hold_second = 1'b0;
+    wait_quiet(600, "victim choice");
+    if (stalled != 1) begin
+      report_error($sformatf("victim choice: %0d lines of a full set stalled during the fill of %07h, expected 1",
+                             stalled, line));
+    end
+  endtask
+
+  // Lookup of one line with L2 holding the request that follows it, which
+  // is for the line itself on a miss and for a later line on a hit. Each
+  // line is looked up at most once between walks, because its hit leaves
+  // the next line cached in the other bank.
+  task automatic look_up(input logic [25:0] line, output bit missed);
+    int requests;
+
+    requests         = u_l2.requests_of(line);
+    u_l2.hold_accept = 1'b1;
+    redirect(line_address(line));
+    wait_request_waiting(200, "victim lookup");
+    missed = u_l2.waiting_line == line;
+    redirect(line_address(PARK_LINE));
+    cycles(2);
+    u_l2.hold_accept = 1'b0;
+    wait_quiet(600, "victim lookup");
+    if (u_l2.requests_of(line) != requests + int'(missed)) begin
+      report_error($sformatf("victim lookup: line %07h requested %0d times", line, u_l2.requests_of(line) - requests));
+    end
+  endtask
+
+  // Every line looked up, the last filled first. A miss fills its line
+  // again, which the model follows.
+  task automatic check_set(input logic [25:0] line [6], input string what, output string pattern);
+    bit missed;
+    bit predicted;
+
+    pattern = "";
+    for (int k = 5; k >= 0; k--) begin
+      predicted = !set_holds(line[k]);
+      look_up(line[k], missed);
+      pattern = {pattern, missed ? "M" : "H"};
+      if (missed && !predicted) begin
+        report_error($sformatf("%s: line %0d (%07h) missed, the victim rule predicts a hit", what, k, line[k]));
+      end
+      if (!missed && predicted) begin
+        report_error($sformatf("%s: line %0d (%07h) hit, the victim rule predicts a miss", what, k, line[k]));
+      end
+      if (missed) begin
+        void'(set_fill(line[k], 4'b0000));
+      end
+    end
+  endtask
+
+  task automatic victim_choice();
+    logic [25:0] line [6];
+    logic [6:0]  index;
+    int          victim;
+    int          pointer;
+    string       pointer_pattern;
+    string       parity_pattern;
+    longint      start_edge;
+
+    start_edge = u_checker.edge_count;
+    index      = 7'(2 * roll(24) + roll(2));
+    for (int k = 0; k < 6; k++) begin
+      line[k] = VICTIM_LINE + 26'(128 * k) + 26'(index);
+    end
+    fast_l2();
+    ready_percent = 0;
+
+    // Four lines take the ways in order
+    empty_cache("victim choice");
+    for (int k = 0; k < 4; k++) begin
+      allocate_line(line[k]);
+      void'(set_fill(line[k], 4'b0000));
+    end
+
+    // Fifth line: the pointer's choice
+    find_victim(line[4], victim);
+    if (victim >= 0) begin
+      bank_pointer = victim;
+    end
+    pointer = bank_pointer;
+    void'(set_fill(line[4], 4'b0000));
+
+    // Sixth line: the next way
+    allocate_line(line[5]);
+    void'(set_fill(line[5], 4'b0000));
+    check_set(line, "victim by pointer", pointer_pattern);
+
+    // Parity error in every way of the full set during the lookup of the
+    // fifth line, so way 0 is the victim and the pointer stays
+    empty_cache("victim by parity");
+    for (int k = 0; k < 4; k++) begin
+      allocate_line(line[k]);
+      void'(set_fill(line[k], 4'b0000));
+    end
+    tag_flip_mask   = 21'd1 << roll(21);
+    tag_flip_sets   = 64'd1 << index[6:1];
+    u_l2.hold_first = 1'b1;
+    redirect(line_address(line[4]));
+    wait_l2_state(L2_FIRST_WAIT, line[4], 400, "victim by parity");
+    tag_flip_sets = '0;
+    redirect(line_address(PARK_LINE));
+    cycles(2);
+    u_l2.hold_first = 1'b0;
+    wait_quiet(600, "victim by parity");
+    void'(set_fill(line[4], 4'b1111));
+    allocate_line(line[5]);
+    void'(set_fill(line[5], 4'b0000));
+    check_set(line, "victim by parity", parity_pattern);
+
+    $display("COVER victim choice in bank %0d set %0d over %0d cycles, pointer first at way %0d", index[0], index[6:1],
+             u_checker.edge_count - start_edge, pointer);
+    $display("COVER victim choice, lines 5 to 0: %s after two pointer fills, %s after a parity fill and a pointer fill",
+             pointer_pattern, parity_pattern);
+  endtask
+
   task automatic test_miss();
     logic [25:0] line;
     logic [25:0] other;
@@ -886,6 +1096,7 @@ module talus_tb;
     slow_l2();
     victim_between_beats();
     port_conflicts();
+    victim_choice();
 
     // Sequential fetch wraps from the last line of the address space
     quiesce();
