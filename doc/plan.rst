@@ -350,10 +350,10 @@ paths are clocked within 30 ps of the mean arrival.
 The outline is derived from a starting utilization of 48%, counted as the
 standard cells of the synthesized netlist plus the 24 macros over the core
 area. The flops are counted at the area of their scan twins, because scan
-replacement comes after the floorplan. The first synthesis gives
-7,251.8 um2 of cells on that count and 25,391.3 um2 of macros, so the core
-area is 32,643.1 / 0.48 = 68,006 um2. At 1.6:1 and taller than wide, the width
-is the square root of 68,006 / 1.6, which is 206.2 um. The width is snapped to
+replacement comes after the floorplan. The frozen netlist gives 7,331.8 um2
+of cells on that count and 25,391.3 um2 of macros, so the core area is
+32,723.1 / 0.48 = 68,173 um2. At 1.6:1 and taller than wide, the width is
+the square root of 68,173 / 1.6, which is 206.4 um. The width is snapped to
 8 sites (0.432 um) and the height to 8 rows (2.16 um), so that rows, M2
 patterns and the M4 and M5 pin tracks repeat on the core edges. The outline
 that results is given in the following table.
@@ -361,13 +361,14 @@ that results is given in the following table.
 ==============================  ==================
 Figure                          Value
 ==============================  ==================
-Core                            206.1 x 330.5 um
+Core                            206.496 x 330.480 um (3,824 sites by 1,224 rows)
 Margin on each side             2.16 um (8 rows)
-Die                             210.4 x 334.8 um
-Starting utilization            47.9%
+Die                             210.816 x 334.800 um
+Starting utilization            48.0%
 ==============================  ==================
 
-The outline follows the netlist until RTL freeze, which has not been reached.
+The outline is fixed in the floorplan script at RTL freeze (section 16) and no
+longer follows the netlist.
 
 10.2 Data flow and regions
 --------------------------
@@ -699,6 +700,12 @@ Murphi before their RTL was written, with one model of the messages and one of
 the fetch pipeline that reads the tag state in F2 and writes it on a fill
 (section 17). Both are run by ``make model`` outside CI. Each counterexample
 is a testbench case.
+
+The RTL is frozen after the first full pass from RTL to GDS. Its last changes
+were the line credit of the fetch control and the count clear on a fabric
+reset, each made for a failing bench case of the plan review. A later RTL change
+needs a reason from a report, a review or a failing test, written in its commit
+message.
 
 The plan's own faults and their covering runs are kept in the Talus-IC plan
 review. The placed timing of the two critical paths is recorded in the first

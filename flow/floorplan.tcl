@@ -45,16 +45,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set utilization 0.48
-set aspect      1.6
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
-# Core sides snap to 8 sites and 8 rows, so rows, M2 patterns and the M4
-# and M5 pin tracks all repeat on the core edges
-set snap_x      [expr {8 * $site_w}]
-set snap_y      [expr {8 * $row_h}]
-set core_width  [expr {round(sqrt($core_area / $aspect) / $snap_x) * $snap_x}]
-set core_height [expr {round($aspect * $core_width / $snap_y) * $snap_y}]
+# The outline is fixed at RTL freeze. The frozen netlist gives 7,331.8 um2
+# of cells at their scan twins' area and 25,391.3 um2 of macros, which at
+# 48% starting utilization and 1.6:1 is a core of 3,824 sites by 1,224 rows
+# (206.496 x 330.480 um). Sides stay multiples of 8 sites and 8 rows, so
+# rows, M2 patterns and the M4 and M5 pin tracks all repeat on the core
+# edges.
+set core_width  [expr {3824 * $site_w}]
+set core_height [expr {1224 * $row_h}]
 set margin      [expr {8 * $row_h}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
