@@ -59,7 +59,11 @@ report_tns -min -digits 1         >> $report
 # idle, and only the legalization after it is routed incrementally. Repair
 # inside an incremental session stopped with GRT-0228 (an edge usage of
 # 65535) on this design.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# ROUTE_REPAIR=0 routes the database as the tree stage left it, so that a
+# first pass shows every class of routed violation without waiting for
+# repair on global-route parasitics
+set route_repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
+if {$route_repair && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {
     repair_design -slew_margin 10 -cap_margin 10
     global_route -start_incremental
     detailed_placement
