@@ -25,4 +25,14 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        markers after pass 1)
 7    b408212     clock tree   -35.4    -187     +4.9      \-        \-     \-          backend.rst (hold margin
                                                                                        5 ps, 5,125 hold buffers)
+8    17ff1cb     global       +3.4     \-       +4.8      0         \-     \-          full_pass.rst (detailed
+                 route                                                                 route killed, memory)
+9    20c3853     clock tree   \-       \-       \-        \-        \-     \-          full_pass.rst (two trials,
+                                                                                       withdrawn)
+10   20c3853     placement    -183.3   -5,179   \-        0         \-     8,609 um2   full_pass.rst
+10   20c3853     clock tree   -250.9   -42,521  +5.0      \-        \-     \-          full_pass.rst
+10   ca07c1b     global       -803.9   -311,469 -304.5    0         \-     \-          full_pass.rst (before
+                 route                                                                 repair, none run)
+11   b1c3b0a     placement    -120.8   -1,499   \-        0         \-     8,653 um2   full_pass.rst (stray
+                                                                                       gates put back)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

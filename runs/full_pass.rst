@@ -1,0 +1,112 @@
+.. ----------------------------------------------------------------------
+.. full_pass.rst   First full pass from RTL to GDS and sign-off
+.. ----------------------------------------------------------------------
+
+==================================================
+Run record: first full pass to GDS and sign-off
+==================================================
+
+1 Runs
+======
+
+Four runs make up the first full pass. Each is listed in runs/runs.rst.
+
+===  ==========  ===============================================================
+Run  Commit      What ran
+===  ==========  ===============================================================
+8    17ff1cb     Clock tree, global route and detailed route of the netlist
+                 before RTL freeze (the placed database of run 4), with the
+                 hold repair of commit ``20c3853``
+9    20c3853     Two clock tree trials on a copy of the stitched database of
+                 run 8, both withdrawn
+10   20c3853     Every stage from synthesis of the frozen RTL to GDS, then the
+                 full ``signoff run`` and the project's checks
+11   b1c3b0a     Placement of the frozen netlist with stray gates put back
+===  ==========  ===============================================================
+
+Run 10 routed without repair on global-route parasitics (``ROUTE_REPAIR=0``,
+commit ``ca07c1b``), so that the pass reached GDS and sign-off within its
+time. Its timing is therefore that of the clock tree stage carried through
+routing, and not a closure attempt.
+
+2 Run 8, the netlist before freeze
+==================================
+
+The clock tree stage gave -35.4 ps of setup and +4.9 ps of hold, as in run 7.
+Global route had no overflow, and repair on its parasitics first stopped::
+
+    [INFO RSZ-0046] Found 6684 endpoints with hold violations.
+    [ERROR RSZ-0060] Max buffer count reached.
+    Error: route.tcl, 87 RSZ-0060
+
+The worst hold endpoints were the data macros' address pins (-56.8 ps), fed
+from registers whose clock arrives before the macros' own. The repair used a
+15 ps margin and a 5% buffer cap, while the tree stage used 5 ps. With the
+margin at 5 ps and the cap at 20%, repair left +3.4 ps of setup and +4.8 ps
+of hold at global route. Detailed routing then started, and its process was
+killed by the kernel 10 minutes in (make's error 137), because a mutation
+run, a clock tree trial and a placement ran beside it. The router alone takes
+36 GB at 8 threads, and the sign-off's RTL comparison takes two processes of
+17 GB each, so on this 48 GB machine either runs alone.
+
+3 Run 9, clock tree trials
+==========================
+
+Two changes to the tree stage were tried and withdrawn.
+
+* SRAM clock pins fed from the tree net whose estimated arrival, plus a
+  buffer and the wire to the macro, came closest to 10 ps before the mean
+  register arrival. The estimate leaves out the load that a long wire adds
+  to its feed, and three rounds of correction did not converge. The macros
+  ended 0 to 107 ps late, against -5 to +79 ps with the nearest-leaf rule.
+* Late port registers moved one level up the tree. The spread of port
+  registers stayed at -27 / +45 ps (slow) and -7 / +84 ps (fast), against
+  -14 / +59 and -10 / +75 ps without the move.
+
+4 Run 10, placement and clock tree
+==================================
+
+The frozen netlist placed with -183.3 ps of setup slack at the slow corner,
+against +11.6 ps for run 4. The worst path is the way select, and the
+placement shows why::
+
+    _77265_   AO22x2   placed at  20.4,   7.3 um
+              inputs from the column 3 macros and hit buffers near 150, 290 um
+
+The routability pass of global placement had pushed way-select gates out of
+the crowded channels into the east strip and the corners, up to 200 um from
+every cell they connect to. Run 11 puts every logic gate that lies more than
+40 um from the median of its neighbours on small nets back at that median
+before repair (2,623 gates). That is in the flow from commit ``b1c3b0a``, after
+run 10.
+
+=============================  ==============  ==============
+Figure                         Run 10          Run 11
+=============================  ==============  ==============
+Worst setup slack, slow        -183.3 ps       -120.8 ps
+Total negative setup slack     -5,179 ps       -1,499 ps
+Logic cells                    57,360          57,858
+Utilization after repair       49.8%           49.9%
+=============================  ==============  ==============
+
+The remaining -120.8 ps is a long wire from the end of a column's chain to the
+line pair register at the channel mouth (150 ps on one buffer). It is the
+next placement fix.
+
+The clock tree of run 10 gave the following arrivals, from
+``build/talus/reports/7_cts_clock.txt``.
+
+===================  ==============  ==============
+Sinks                Slow            Fast
+===================  ==============  ==============
+Mean insertion       410.3 ps        264.1 ps
+All registers        -46.0 / +47.7   -30.8 / +58.4
+Port registers       -13.9 / +47.7   -3.9 / +58.4
+SRAM clock pins      -2.5 / +67.5    +7.6 / +45.8
+===================  ==============  ==============
+
+After repair at the tree stage, setup was -250.9 ps (TNS -42.5 ns) and hold
++5.0 ps with 4,504 hold buffers. Global route had no overflow, and before
+repair read -803.9 ps of setup and -304.5 ps of hold, the worst hold at the
+line pair register. Repair on those parasitics had not finished its hold pass
+after 10 minutes, and was stopped for the pass without repair.

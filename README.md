@@ -17,45 +17,50 @@ tag macros at the channel heads in the north, logic in the south.*
 
 ## Status
 
-The block is **not signed off**. The full RTL, its testbench and the flow
-through placement are complete and pass in CI. Scan stitching, the clock
-trees and global routing have run once on the full design; detailed routing,
-the GDS and the full sign-off run are open. The figures below were last
-updated at commit `b408212` and run 7, and each row names the run that gave it
-(runs/runs.rst).
+The block is **not signed off**. The RTL is frozen and the outline is fixed.
+The first full pass (run 10, made with the scripts of commit `20c3853` and
+routed without repair at global route by commit `ca07c1b`) has run from
+synthesis of the frozen RTL through the clock trees and global routing.
+Its detailed routing, GDS and the full `signoff run` are open. The figures
+below come from run 10 unless a row names another run (runs/runs.rst,
+runs/full_pass.rst).
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/integration.rst), the
-  plan review table with its later findings (doc/design_review.rst) and the
-  Murphi protocol models (`make model`, no error found).
-- Full-size RTL: 49,729 cells at the first synthesis, `FQ_DEPTH` = 3.
+  plan review table with its later findings and the second review's six cases
+  (doc/design_review.rst, rows 17 to 22), and the Murphi protocol models
+  (`make model`, no error found).
+- RTL freeze: the last changes were line credit in the fetch control (one
+  bundle per cycle on every hit stream, including two lines per bundle) and a
+  parity count clear on a fabric reset. The outline is fixed in
+  `flow/floorplan.tcl` at 206.496 x 330.480 um of core (48.0% starting
+  utilization, 1.6:1).
 - Testbench: 12 runs pass on the RTL; coverage (99.3% of lines, 98.2% of
   branches), mutants (29 of 30, 20 of 20 in control logic) and the early
   constraint checks pass in CI.
-- Floorplan, power grid, scan swap and placement: +11.6 ps of setup slack at
-  the slow corner with no global-route overflow (run 4).
+- Scan: 16 chains stitched by location (15 on `clk`, 1 on `hclk`).
+- The flow through global routing on the frozen netlist, with no overflow.
 
 Open:
-- Detailed routing (stopped with 37,104 markers after its first pass), fill,
-  extraction, GDS and the hand-off views (run 6, runs/backend.rst).
-- Setup after the clock tree: -35.4 ps before global-route repair (the
-  `bundle_ready` enables of the early-clocked gate copies). Hold needs 5,125
-  buffers at a 5 ps margin (run 7; 14,496 at 20 ps in run 5). Port registers
-  reach +59 ps (slow) and +75 ps (fast) from the mean clock arrival against
-  the plan's 30 ps.
-- The full `signoff run` in both modes at every corner, with gate
-  simulation, equivalence, crossings, IR, DRC and LVS. signoff/pending is
-  empty because no such run has judged the layout yet.
-- The project's checks that need the final netlist or a routed database
-  (scan shift on the final netlist, port-register skew in
-  `scripts/check_targets.tcl`).
-- RTL freeze is not declared, and the outline is not yet fixed.
+- Detailed routing, fill, extraction, GDS and the full `signoff run` of
+  run 10. A scratch run of the sign-off's logic and layout checks on an
+  unrouted database showed the crossing entries' register names and two
+  constant outputs to be listed, both mended in signoff/talus.toml.
+- Timing. Run 10 is a first pass without closure: -250.9 ps of setup after
+  the clock tree and -803.9 ps setup, -304.5 ps hold at global route before
+  repair. The cause is the placement of the frozen netlist (-183.3 ps), whose
+  way-select gates were pushed into the east strip and the corners. The fix
+  in `flow/place.tcl` (run 11, -120.8 ps at placement) came after run 10.
+- Port-register spread after the tree: -13.9 / +47.7 ps (slow) and
+  -3.9 / +58.4 ps (fast) around the mean, against the plan's 30 ps. Clock
+  insertion is 410 ps at the slow corner, against about 300 ps planned.
+- The uncovered victim branches for a parity error in way 1, 2 or 3
+  (`talus_miss_ctrl.sv`, lines 154 to 156) need a per-entry parity injection
+  in the tag macro model, and the AHB branch at `talus_ahb_slave.sv:130` is
+  unreachable at the specified clock ratio.
 - The rev B I/O ECO.
 - `talus` is the only hardened level, so there is no flat hierarchy timing
   to run.
-- A known limit of the planned 8-entry line queue: streams of consecutive
-  bundles that each take two whole lines and straddle the pair reads lose
-  cycles (doc/interface.rst, section 4; review row 13).
 
 ## Targets
 
@@ -63,21 +68,21 @@ The table gives each target of the specification and what was measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | +11.6 ps at placement (ideal clocks), +5.3 ps at global route (propagated) | runs 4 and 6, slow corner |
-| Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s) | `test=workload`, signoff bench |
+| Core clock | 850 MHz (1.176 ns) | -183.3 ps at placement, -250.9 ps after the tree (slow corner) | run 10 |
+| Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | `test=workload`, signoff bench |
 | Redirect to first bundle | at most 6 cycles | 6 | `test=workload`, signoff bench |
-| Cells | about 49,000 (ceiling 98,000) | 49,729 after synthesis, 55,033 placed | runs 1 and 4 |
-| Starting utilization | 48% | 47.9% | run 4 |
-| Aspect | 1.6:1, taller than wide | 330.5 / 206.1 = 1.60 | run 4 |
-| SLVT share | at most 35% of cells | 10.0% | run 4 |
+| Cells | about 49,000 (ceiling 98,000) | 50,599 after synthesis, 57,360 placed | run 10 |
+| Starting utilization | 48% | 48.0% | run 10 floorplan |
+| Aspect | 1.6:1, taller than wide | 330.480 / 206.496 = 1.60 | run 10 floorplan |
+| SLVT share | at most 35% of cells | 12.5% at placement | run 10 |
 | Coverage | 90% lines and branches | 99.3% lines, 98.2% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
-| Port budgets, uncertainty, derates | as locked | early checks pass | signoff --early on run 4 |
-| Static IR drop | 3% per rail | not measured | open |
-| Hold, fast corner | no violation | +14.9 ps at global route, before detailed routing | run 6 |
-| Port-register skew | 30 ps of the mean | -14 / +59 ps slow, -10 / +75 ps fast, after the tree | run 5 |
-| Global-route overflow | none | 0 on M2 to M7 | run 6 |
-| DRC, LVS | no error | not run | open |
+| Port budgets, uncertainty, derates | as locked | early checks pass | signoff --early on run 11 |
+| Hold, fast corner | no violation | +5.0 ps after the tree, -304.5 ps at global route | run 10 |
+| Port-register spread | 30 ps of the mean | -13.9 / +47.7 ps slow, -3.9 / +58.4 ps fast, after the tree | run 10 |
+| Global-route overflow | none | 0 on M2 to M7 | run 10 |
+| Static IR drop | 3% per rail | not yet judged on a routed database | open |
+| DRC, LVS | no error | not yet judged on a routed database | open |
 
 ## Tools
 
