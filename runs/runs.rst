@@ -31,7 +31,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        withdrawn)
 10   20c3853     placement    -183.3   -5,179   \-        0         \-     8,609 um2   full_pass.rst
 10   20c3853     clock tree   -250.9   -42,521  +5.0      \-        \-     \-          full_pass.rst
-10   ca07c1b     global       -803.9   -311,469 -304.5    0         \-     \-          full_pass.rst (before
+10   ca07c1b     global       -803.9   -311469  -304.5    0         \-     \-          full_pass.rst (before
                  route                                                                 repair, none run)
 11   b1c3b0a     placement    -120.8   -1,499   \-        0         \-     8,653 um2   full_pass.rst (stray
                                                                                        gates put back)
