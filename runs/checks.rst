@@ -28,6 +28,8 @@ Check                               Broken input                      What it pr
                                     another net                       net _06620_``, exit 1
 ``scripts/reset_xcheck.py``         reset removed from                ``ahb_hresp=x``, exit 1
                                     ``error_last`` in the RTL
+``scripts/check_clocks.tcl``        no routed database                ``FAIL missing build/talus/final.odb``,
+                                                                      exit 1
 ==================================  ================================  ========================================
 
 2 Results on the design
@@ -37,6 +39,7 @@ On the placed and stitched database of run 4 (``runs.rst``) the floorplan
 check passes. The scan shift simulation passed on all 16 chains of a
 stitched netlist from an earlier placement (9,384 scan flops, 623 or 624 per
 core chain and 37 on the fabric chain). The four-state reset simulation
-passes on the RTL. The targets check fails until a routed database exists,
-because the port-register skew cannot be measured before routing, and the
-check counts that as a failure.
+passes on the RTL. The port-register spread, clock insertion and skew
+moved from the targets check to ``scripts/check_clocks.tcl``, which reads the
+routed database and its extracted parasitics at both corners. The four-state
+reset simulation passes on the frozen RTL.
