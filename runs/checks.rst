@@ -38,8 +38,7 @@ Check                               Broken input                      What it pr
 On the placed and stitched database of run 4 (``runs.rst``) the floorplan
 check passes. The scan shift simulation passed on all 16 chains of a
 stitched netlist from an earlier placement (9,384 scan flops, 623 or 624 per
-core chain and 37 on the fabric chain). The four-state reset simulation
-passes on the RTL. The port-register spread, clock insertion and skew
+core chain and 37 on the fabric chain). The port-register spread, clock insertion and skew
 moved from the targets check to ``scripts/check_clocks.tcl``, which reads the
 routed database and its extracted parasitics at both corners. The four-state
 reset simulation passes on the frozen RTL.
