@@ -8,19 +8,8 @@
 
 source flow/common.tcl
 
-set failures 0
-proc verdict {ok what} {
-    puts [format "%-5s %s" [expr {$ok ? "pass" : "FAIL"}] $what]
-    if {!$ok} {
-        incr ::failures
-    }
-}
-
-proc stop {what} {
-    puts "FAIL  $what"
-    puts "check_clocks: FAIL"
-    exit 1
-}
+set check_name check_clocks
+source scripts/verdict.tcl
 
 set design_db [expr {[info exists ::env(CLOCKS_DB)]   ? $::env(CLOCKS_DB)   : "$build_dir/final.odb"}]
 set spef      [expr {[info exists ::env(CLOCKS_SPEF)] ? $::env(CLOCKS_SPEF) : "$build_dir/final.spef"}]
@@ -72,8 +61,4 @@ foreach clock {clk hclk} {
     }
 }
 
-if {$failures} {
-    puts "check_clocks: FAIL ($failures)"
-    exit 1
-}
-puts "check_clocks: PASS"
+finish

@@ -7,19 +7,8 @@
 
 source flow/common.tcl
 
-set failures 0
-proc verdict {ok what} {
-    puts [format "%-5s %s" [expr {$ok ? "pass" : "FAIL"}] $what]
-    if {!$ok} {
-        incr ::failures
-    }
-}
-
-proc stop {what} {
-    puts "FAIL  $what"
-    puts "check_targets: FAIL"
-    exit 1
-}
+set check_name check_targets
+source scripts/verdict.tcl
 
 set revision [expr {[info exists ::env(TARGETS_REVISION)] ? $::env(TARGETS_REVISION) : "A"}]
 set pin_files [list flow/pins/west.pins flow/pins/south.pins \
@@ -183,8 +172,4 @@ if {$figure eq ""} {
 # Verdict
 # ----------------------------------------------------------------------
 
-if {$failures} {
-    puts "check_targets: FAIL ($failures)"
-    exit 1
-}
-puts "check_targets: PASS"
+finish
