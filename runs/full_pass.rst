@@ -89,9 +89,20 @@ Logic cells                    57,360          57,858
 Utilization after repair       49.8%           49.9%
 =============================  ==============  ==============
 
-The remaining -120.8 ps is a long wire from the end of a column's chain to the
-line pair register at the channel mouth (150 ps on one buffer). It is the
-next placement fix.
+The remaining -120.8 ps is still the way select, and the placed cells show
+two causes::
+
+    AND4 (hit, tag bank 1)   148.0, 286.7 um
+    AO22 (way select)        130.2, 155.8 um     bottom of column 3
+    AO221 (way select)       117.8, 300.8 um     top of column 3
+    OA21, AO21 (bank order)   75.8,  75.3 um     between the channel mouths
+
+Synthesis builds each column's AND-OR in its own order, so the path runs down
+the column and back up instead of once down it, as the architecture plan's
+chain does. The bank-order select then pulls the line pair bit between the two
+channel mouths, 75 um from column 3. Keeping the chain's order through
+synthesis and placing the bank order at each mouth are the next placement
+fixes, and neither is made yet.
 
 The clock tree of run 10 gave the following arrivals, from
 ``build/talus/reports/7_cts_clock.txt``.
