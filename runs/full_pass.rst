@@ -121,3 +121,31 @@ After repair at the tree stage, setup was -250.9 ps (TNS -42.5 ns) and hold
 repair read -803.9 ps of setup and -304.5 ps of hold, the worst hold at the
 line pair register. Repair on those parasitics had not finished its hold pass
 after 10 minutes, and was stopped for the pass without repair.
+
+5 Run 10, detailed route
+========================
+
+Detailed routing started from the unrepaired global route and was stopped at
+the start of its third pass, because its pace (30 minutes for the first pass
+and 45 for the second, 38.6 GB at 8 threads) left no time for fill, GDS and
+the sign-off run. No routed database exists, so ``signoff run`` has not judged
+this layout. The markers after each pass were as follows.
+
+=========================  ============  ============
+Marker                     Pass 1        Pass 2
+=========================  ============  ============
+All                        48,806        15,298
+Rect Only, M5              7,004         6,026
+Rect Only, M4              2,699         2,562
+Rect Only, M2              1,053         1,260
+Metal spacing, M3          2,880         1,071
+eolKeepOut, M2             6,146         926
+=========================  ============  ============
+
+Every class but Rect Only fell by two thirds or more in the second pass. Rect
+Only on M2, M4 and M5 hardly moved, which points at a conflict between the
+router's shapes and a fixed shape (the M5 straps over the macros and their
+vias are the first suspects), and it needs a look at the marker locations
+before the next routing run. The wire was 1,612 mm after the first pass,
+against 1,211 mm for run 8, because the stray gates of the placement
+lengthened many nets.
