@@ -33,6 +33,8 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 10   20c3853     clock tree   -250.9   -42,521  +5.0      \-        \-     \-          full_pass.rst
 10   ca07c1b     global       -803.9   -311469  -304.5    0         \-     \-          full_pass.rst (before
                  route                                                                 repair, none run)
+10   ca07c1b     detailed     \-       \-       \-        \-        15298  \-          full_pass.rst (stopped
+                 route                                                                 after pass 2)
 11   b1c3b0a     placement    -120.8   -1,499   \-        0         \-     8,653 um2   full_pass.rst (stray
                                                                                        gates put back)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================
