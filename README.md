@@ -20,10 +20,10 @@ tag macros at the channel heads in the north, logic in the south.*
 The block is **not signed off**. The RTL is frozen and the outline is fixed.
 The first full pass (run 10, made with the scripts of commit `20c3853` and
 routed without repair at global route by commit `ca07c1b`) has run from
-synthesis of the frozen RTL through the clock trees and global routing.
-Its detailed routing, GDS and the full `signoff run` are open. The figures
-below come from run 10 unless a row names another run (runs/runs.rst,
-runs/full_pass.rst).
+synthesis of the frozen RTL through the clock trees, global routing and two
+passes of detailed routing, which was then stopped. No routed database, GDS or
+full `signoff run` exists yet. The figures below come from run 10 unless a row
+names another run (runs/runs.rst, runs/full_pass.rst).
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/integration.rst), the
@@ -42,8 +42,12 @@ Closed:
 - The flow through global routing on the frozen netlist, with no overflow.
 
 Open:
-- Detailed routing, fill, extraction, GDS and the full `signoff run` of
-  run 10. A scratch run of the sign-off's logic and layout checks on an
+- Detailed routing, fill, extraction, GDS and the full `signoff run`.
+  Run 10's detailed route went from 48,806 markers to 15,298 in two passes
+  (45 minutes a pass at 8 threads, 38.6 GB) and was stopped. Its Rect Only
+  markers on M2, M4 and M5 did not converge and need a look first. The router
+  and the sign-off's RTL comparison (two 17 GB processes) must each run
+  alone on this 48 GB machine. A scratch run of the sign-off's logic and layout checks on an
   unrouted database showed the crossing entries' register names and two
   constant outputs to be listed, both mended in signoff/talus.toml.
 - Timing. Run 10 is a first pass without closure: -250.9 ps of setup after
