@@ -35,6 +35,11 @@ read_slang {*}$slang_args {*}$rtl_files
 
 hierarchy -check -top $design_name
 
+# The way select keeps the order of its chain. Left free, ABC gathers the four
+# ways of a column into gates of its own choosing, and the path then runs
+# down the column and back up.
+setattr -set keep 1 $design_name/w:u_data_col*.chain
+
 # ----------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------
