@@ -9,7 +9,8 @@ Run record: first full pass to GDS and sign-off
 1 Runs
 ======
 
-Four runs make up the first full pass. Each is listed in runs/runs.rst.
+Five runs make up the first full pass and its follow-up. Each is listed in
+runs/runs.rst.
 
 ===  ==========  ===============================================================
 Run  Commit      What ran
@@ -22,6 +23,8 @@ Run  Commit      What ran
 10   20c3853     Every stage from synthesis of the frozen RTL to GDS, then the
                  full ``signoff run`` and the project's checks
 11   b1c3b0a     Placement of the frozen netlist with stray gates put back
+12   8f779f7     Synthesis and placement with the way-select chain kept in
+                 order
 ===  ==========  ===============================================================
 
 Run 10 routed without repair on global-route parasitics (``ROUTE_REPAIR=0``,
@@ -100,9 +103,31 @@ two causes::
 Synthesis builds each column's AND-OR in its own order, so the path runs down
 the column and back up instead of once down it, as the architecture plan's
 chain does. The bank-order select then pulls the line pair bit between the two
-channel mouths, 75 um from column 3. Keeping the chain's order through
-synthesis and placing the bank order at each mouth are the next placement
-fixes, and neither is made yet.
+channel mouths, 75 um from column 3.
+
+Run 12 keeps the chain's order through synthesis: the chain wires of each data
+column carry a keep attribute, so ABC maps each stage on its own and cannot
+gather the four ways into gates of its choosing. The RTL is unchanged. The
+placement then meets timing, and the channels hold their chains (runs/
+placement_run12.png).
+
+=============================  ==============  ==============
+Figure                         Run 11          Run 12
+=============================  ==============  ==============
+Cells after synthesis          50,599          51,218
+Worst setup slack, slow        -120.8 ps       +10.0 ps
+Total negative setup slack     -1,499 ps       0 ps
+Logic cells after repair       57,858          54,897
+SLVT share of logic cells      12.1%           16.9%
+Utilization after repair       49.9%           49.1%
+Stray gates put back           2,623           945
+Global-route wire estimate     1,564 mm        967 mm
+=============================  ==============  ==============
+
+The worst path of run 12 is still the way select, from a bank 1 tag macro to
+the line pair register, with +10.0 ps. The floorplan check and the early
+sign-off checks pass on it. The bank-order select between the mouths is left
+as it is.
 
 The clock tree of run 10 gave the following arrivals, from
 ``build/talus/reports/7_cts_clock.txt``.

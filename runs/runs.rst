@@ -37,4 +37,6 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  route                                                                 after pass 2)
 11   b1c3b0a     placement    -120.8   -1,499   \-        0         \-     8,653 um2   full_pass.rst (stray
                                                                                        gates put back)
+12   8f779f7     placement    +10.0    0        \-        0         \-     8,133 um2   full_pass.rst (way-select
+                                                                                       chain kept in order)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -10,10 +10,11 @@ fabric clock enables the cache, invalidates it and counts tag parity errors.
 The block is one flat hardened level, `talus`, in ASAP7, and the SoC places
 two copies.
 
-<img src="runs/placement.png" width="180" alt="Placed talus block">
+<img src="runs/placement_run12.png" width="180" alt="Placed talus block">
 
-*Placed block (run 4 of runs/runs.rst): four data-macro columns with their
-tag macros at the channel heads in the north, logic in the south.*
+*Placed block (run 12 of runs/runs.rst): four data-macro columns with their
+tag macros at the channel heads and the way-select chains in the channels,
+logic in the south.*
 
 ## Status
 
@@ -52,9 +53,11 @@ Open:
   constant outputs to be listed, both mended in signoff/talus.toml.
 - Timing. Run 10 is a first pass without closure: -250.9 ps of setup after
   the clock tree and -803.9 ps setup, -304.5 ps hold at global route before
-  repair. The cause is the placement of the frozen netlist (-183.3 ps), whose
-  way-select gates were pushed into the east strip and the corners. The fix
-  in `flow/place.tcl` (run 11, -120.8 ps at placement) came after run 10.
+  repair. The cause was the placement of the frozen netlist (-183.3 ps):
+  way-select gates pushed into the east strip and the corners, and a chain
+  that synthesis had gathered out of its column order. Two flow fixes after
+  run 10 bring placement to +10.0 ps with TNS 0 (run 12, commit `8f779f7`);
+  the clock tree, routing and sign-off have not run on them yet.
 - Port-register spread after the tree: -13.9 / +47.7 ps (slow) and
   -3.9 / +58.4 ps (fast) around the mean, against the plan's 30 ps. Clock
   insertion is 410 ps at the slow corner, against about 300 ps planned.
@@ -72,19 +75,19 @@ The table gives each target of the specification and what was measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | -183.3 ps at placement, -250.9 ps after the tree (slow corner) | run 10 |
+| Core clock | 850 MHz (1.176 ns) | +10.0 ps at placement (ideal clocks, slow corner); run 10 before the fixes: -183.3 ps at placement, -250.9 ps after the tree | run 12, run 10 |
 | Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | `test=workload`, signoff bench |
 | Redirect to first bundle | at most 6 cycles | 6 | `test=workload`, signoff bench |
-| Cells | about 49,000 (ceiling 98,000) | 50,599 after synthesis, 57,360 placed | run 10 |
+| Cells | about 49,000 (ceiling 98,000) | 51,218 after synthesis, 54,897 placed | run 12 |
 | Starting utilization | 48% | 48.0% | run 10 floorplan |
 | Aspect | 1.6:1, taller than wide | 330.480 / 206.496 = 1.60 | run 10 floorplan |
-| SLVT share | at most 35% of cells | 12.5% at placement | run 10 |
+| SLVT share | at most 35% of cells | 16.9% at placement | run 12 |
 | Coverage | 90% lines and branches | 99.3% lines, 98.2% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
-| Port budgets, uncertainty, derates | as locked | early checks pass | signoff --early on run 11 |
+| Port budgets, uncertainty, derates | as locked | early checks pass | signoff --early on run 12 |
 | Hold, fast corner | no violation | +5.0 ps after the tree, -304.5 ps at global route | run 10 |
 | Port-register spread | 30 ps of the mean | -13.9 / +47.7 ps slow, -3.9 / +58.4 ps fast, after the tree | run 10 |
-| Global-route overflow | none | 0 on M2 to M7 | run 10 |
+| Global-route overflow | none | 0 on M2 to M7 | runs 10 and 12 |
 | Static IR drop | 3% per rail | not yet judged on a routed database | open |
 | DRC, LVS | no error | not yet judged on a routed database | open |
 
