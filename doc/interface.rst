@@ -221,7 +221,8 @@ In both cases the line is collected in a fill buffer, which can match a lookup
 only once both beats have arrived. The victim is the first way of the set
 whose entry is invalid with correct parity, else the first way with a parity
 error, else the way given by the round-robin pointer of the bank. The pointer
-advances only when it chose a victim that is allocated.
+advances only when it chose a victim that is allocated. Both pointers are 0
+after a core reset and keep their values through an invalidate walk.
 
 7 Registers
 ===========

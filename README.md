@@ -65,6 +65,10 @@ Open:
   (`talus_miss_ctrl.sv`, lines 154 to 156) need a per-entry parity injection
   in the tag macro model, and the AHB branch at `talus_ahb_slave.sv:130` is
   unreachable at the specified clock ratio.
+- Verilator builds the bench's image generator differently from one build to
+  another, so exact bundle counts of a run differ between builds while every
+  rate figure agrees. Each run stays self-consistent, because the L2 model and
+  the reference model read the same image. The cause is not found.
 - The rev B I/O ECO.
 - `talus` is the only hardened level, so there is no flat hierarchy timing
   to run.
