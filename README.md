@@ -34,8 +34,8 @@ Closed:
 - RTL freeze: the last changes were line credit in the fetch control (one
   bundle per cycle on every hit stream, including two lines per bundle) and a
   parity count clear on a fabric reset. The outline is fixed in
-  `flow/floorplan.tcl` at 206.496 x 330.480 um of core (48.0% starting
-  utilization, 1.6:1).
+  `flow/floorplan.tcl` at 206.496 x 330.480 um of core (1.6:1), which is
+  48.0% starting utilization for run 10's netlist and 47.9% for run 12's.
 - Testbench: 12 runs pass on the RTL; coverage (99.3% of lines, 98.2% of
   branches), mutants (29 of 30, 20 of 20 in control logic) and the early
   constraint checks pass in CI.
@@ -48,9 +48,14 @@ Open:
   (45 minutes a pass at 8 threads, 38.6 GB) and was stopped. Its Rect Only
   markers on M2, M4 and M5 did not converge and need a look first. The router
   and the sign-off's RTL comparison (two 17 GB processes) must each run
-  alone on this 48 GB machine. A scratch run of the sign-off's logic and layout checks on an
-  unrouted database showed the crossing entries' register names and two
-  constant outputs to be listed, both mended in signoff/talus.toml.
+  alone on this 48 GB machine. signoff/pending is empty, because no full
+  run has judged a layout. A scratch run of the sign-off's logic and layout
+  checks on an unrouted database showed the crossing entries' register names
+  and two constant outputs to be listed, both mended in signoff/talus.toml.
+- The project's checks that need the final netlist or a routed database,
+  the scan shift simulation on `final.v` and `scripts/check_clocks.tcl`, have
+  not run. `scripts/check_targets.tcl` passes on the clock tree database of
+  run 10, and the four-state reset simulation passes on the frozen RTL.
 - Timing. Run 10 is a first pass without closure: -250.9 ps of setup after
   the clock tree and -803.9 ps setup, -304.5 ps hold at global route before
   repair. The cause was the placement of the frozen netlist (-183.3 ps):
