@@ -367,8 +367,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 
 # Nets of the tree that feed only clock buffers form the trunk. They get
-# double width and spacing against crosstalk on the long runs.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# double spacing against crosstalk on the long runs, at the default width.
+# The kit allows only rectangles on M2 to M7 (LEF58_RECTONLY), and a wire
+# of double width that ends on a via of the default enclosure makes an L or
+# T shape. Run 10, with double width on its trunk, left 6,026 rectangles-
+# only markers on M5 and 2,562 on M4 after two routing passes; the width
+# was dropped for run 13 on that reading, without a marker-by-marker count.
+create_ndr -name clock_trunk -width {*1} -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -387,7 +392,7 @@ foreach net [$block getNets] {
         incr trunk_nets
     }
 }
-puts "clock trunk: $trunk_nets nets with double width and spacing"
+puts "clock trunk: $trunk_nets nets with double spacing"
 
 write_db $build_dir/7_cts.odb
 
@@ -406,7 +411,7 @@ puts $report [format "%-32s %10.1f ps" "total negative setup slack" [ps [sta::to
 puts $report [format "%-32s %10.1f ps" "total negative hold slack"  [ps [sta::total_negative_slack_cmd min]]]
 puts $report [format "%-32s %10d" "clock buffers" $clock_buffers]
 puts $report [format "%-32s %10d" "hold buffers" $hold_buffers]
-puts $report [format "%-32s %10d" "trunk nets (double rule)" $trunk_nets]
+puts $report [format "%-32s %10d" "trunk nets (double spacing)" $trunk_nets]
 close $report
 puts [exec cat $reports_dir/7_cts_summary.txt]
 

@@ -100,7 +100,7 @@ check_placement -verbose
 set drc_report $reports_dir/8_route_drc.rpt
 detailed_route \
     -output_drc           $drc_report \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 1  \
     -verbose              1
 
 if {![design_is_routed]} {
