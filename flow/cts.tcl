@@ -37,12 +37,15 @@ foreach inst [$block getInsts] {
 # enable loses that time. Each gate is copied once for every group of
 # about 64 registers, split by location, and each copy drives the group
 # around it from one level above the leaves.
-set gate_group 64
+# A group is also split while it spans more than 40 um. The global router
+# keeps only the clock nets above the leaves on M5 to M7, so a leaf net
+# runs on M2 to M4; in run 13 a gate copy over line-queue registers spread
+# across 90 um got a leaf net of about 180 um there, with a 2.35 ns slew
+# and 782 ps of wire delay, and hold at -831.6 ps after global route.
+set gate_group  64
+set gate_extent [expr {40 * [$block getDbUnitsPerMicron]}]
 
 proc split_by_location {pins size} {
-    if {[llength $pins] <= $size} {
-        return [list $pins]
-    }
     set xs {}
     set ys {}
     foreach iterm $pins {
@@ -52,6 +55,10 @@ proc split_by_location {pins size} {
     }
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $size && max($width, $height) <= $::gate_extent
+        || [llength $pins] < 2} {
+        return [list $pins]
+    }
     set axis   [expr {$width >= $height ? 1 : 2}]
     set sorted {}
     foreach iterm $pins {
