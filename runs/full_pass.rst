@@ -174,3 +174,101 @@ vias are the first suspects), and it needs a look at the marker locations
 before the next routing run. The wire was 1,612 mm after the first pass,
 against 1,211 mm for run 8, because the stray gates of the placement
 lengthened many nets.
+
+6 Run 13, clock tree and global route
+=====================================
+
+Run 13 takes run 12's placement (commit 8f779f7) through the tree and into
+routing, with the trunk rule changed to double spacing at the default width
+(commit c1922e8). The kit allows only rectangles on M2 to M7, and a wire of
+double width that ends on a via of the default enclosure is not one, so the
+width was dropped on that reading; the markers of run 10 were not located
+one by one.
+
+The tree stage ended at -91.0 ps of setup and +4.6 ps of hold, with 5,771
+hold buffers and a mean insertion of 513.6 ps (slow). Global route had no
+overflow, but before repair it read -285.7 ps of setup and -831.6 ps of hold.
+The router's own line for the worst hold path::
+
+    13   91.7   24.0   35.0  479.3 ^ clkbuf_2_0_0_u_line_queue.g_entry[5].entry_clk_split166/Y
+              2351.7  782.0 1261.2 ^ u_line_queue.g_entry[5].line[24]_reg/CLK
+
+The leaf buffer stood at x = 128.5 um and its 13 registers at x = 36 to 48 um,
+y = 86 to 177 um: the gate copy over line-queue entry 5 drove 64 registers
+spread across 90 um. The global router keeps only the clock nets above the
+leaves on M5 to M7 and routes a leaf net like a signal, so this one took about
+180 um of guides, 154 um of them on M2 to M4, where the tree stage had
+estimated M5. Its 13 registers were the 26 worst hold endpoints, at up to
+-831.6 ps, and 2.35 ns of clock slew.
+
+The route stage was stopped in its hold repair. Commit 04975e0 splits a clock
+gate's copies also while their registers span more than 40 um, so that each
+copy's subtree has short leaves.
+
+7 Run 14, clock tree to detailed route
+======================================
+
+Run 14 is run 13 with the gate copies split by extent (commit 04975e0). The
+tree stage added 415 gate copies.
+
+=============================  ==============  ==============
+Figure                         Run 13          Run 14
+=============================  ==============  ==============
+Tree stage, setup              -91.0 ps        -69.3 ps
+Tree stage, hold               +4.6 ps         +5.0 ps
+Hold buffers at the tree       5,771           4,876
+Trunk nets (double spacing)    543             865
+Global route, setup            -285.7 ps       -188.3 ps
+Global route, hold             -831.6 ps       -35.9 ps
+Global route wire              1,111 mm        1,095 mm
+After repair on global route   (stopped)       -58.4 / +3.6 ps
+=============================  ==============  ==============
+
+Arrivals after the tree of run 14 (``build/talus/reports/7_cts_clock.txt``):
+
+===================  ==============  ==============
+Sinks                Slow            Fast
+===================  ==============  ==============
+Mean insertion       465.3 ps        297.4 ps
+All registers        -71.7 / +70.6   -38.1 / +50.4
+Port registers       -14.4 / +14.0   -10.1 / +42.5
+SRAM clock pins      -47.1 / +61.9   -17.6 / +79.1
+===================  ==============  ==============
+
+The port registers are within 30 ps of the mean at the slow corner and not at
+the fast one (+42.5 ps). Before repair the worst setup path at global route
+ran from ``u_fetch.f2_enable_reg`` to ``u_line_pair.lp_data[696]_reg`` through
+two gates with slews of 197 and 395 ps, and the worst hold endpoints were data
+inputs of the bank 2 data macros (-35.9 ps). Repair on global-route
+parasitics (109 slew repairs, 719 resized cells, 52 setup and 495 hold
+buffers) left -58.4 ps of setup, at ``u_regs_core.error_count[1]_reg``, and
++3.6 ps of hold.
+
+Detailed route ran 2 h 15 min at 8 threads (peak 35.5 GB) and ended with 4
+markers, on 950 mm of wire and 766,152 vias. The trunk rule at the default
+width left no rectangles-only marker in any pass.
+
+=========================  ============  ============
+Marker                     Run 10        Run 14
+=========================  ============  ============
+After pass 1               48,806        24,979
+After pass 2               15,298        3,245
+After pass 3               (stopped)     1,941
+After pass 4                             73
+At the end                               4
+Rect Only, after pass 2    10,445        0
+Time of pass 1             30 min        27 min
+=========================  ============  ============
+
+The four markers left are M4 spacing between a net from a tag macro and the
+top edge of the way-0 data macro below it, one in each column, from
+``build/talus/reports/8_route_drc.rpt``::
+
+    violation type: Metal Spacing
+        srcs: inst:u_data_col0.g_way\[0\].u_data.u_macro net:u_tag_bank0.entry\[21\]
+        bbox = (35.3860, 294.7200) - (35.4100, 294.7680) on Layer M4
+
+They stand at the same place in all four columns, at y = 294.72 um, which
+points at the spacing between the tag macros' pins and the data macros' top
+edge in the floorplan; that reading has not been checked against the macro
+LEF. They are open.

@@ -39,4 +39,14 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        gates put back)
 12   8f779f7     placement    +10.0    0        \-        0         \-     8,133 um2   full_pass.rst (way-select
                                                                                        chain kept in order)
+13   c1922e8     clock tree   -91.0    -1,132   +4.6      \-        \-     \-          full_pass.rst (trunk at
+                                                                                       default width)
+13   c1922e8     global       -285.7   \-       -831.6    0         \-     \-          full_pass.rst (long leaf
+                 route                                                                 nets; stopped in repair)
+14   04975e0     clock tree   -69.3    -647     +5.0      \-        \-     \-          full_pass.rst (gate
+                                                                                       copies split by extent)
+14   04975e0     global       -58.4    -754     +3.6      0         \-     \-          full_pass.rst (after
+                 route                                                                 repair; -188.3 before)
+14   04975e0     detailed     -29.1    \-       \-        \-        4      \-          full_pass.rst (extracted,
+                 route                                                                 slow and fast)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================
