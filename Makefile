@@ -42,7 +42,8 @@ PLACE_IN     = flow/place.tcl $(COMMON) $(SDC_FILES) $(BUILD)/4_scan.odb
 STITCH_IN    = flow/stitch.tcl $(COMMON) $(SDC_FILES) $(BUILD)/5_place.odb
 CTS_IN       = flow/cts.tcl $(COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb
 ROUTE_IN     = flow/route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/7_cts.odb
-FINAL_IN     = flow/final.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
+ECO_IN       = flow/eco.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
+FINAL_IN     = flow/final.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
 
 # Content stamps. A stage reruns when the content of its inputs changes,
 # never on dates alone. The recipe rewrites a stamp only when the hash of
@@ -81,7 +82,10 @@ $(STAMPS)/cts.sha: FORCE | $(BUILD)/6_stitch.odb
 $(STAMPS)/route.sha: FORCE | $(BUILD)/7_cts.odb
 	$(call content_stamp,$(ROUTE_IN))
 
-$(STAMPS)/final.sha: FORCE | $(BUILD)/8_route.odb
+$(STAMPS)/eco.sha: FORCE | $(BUILD)/8_route.odb
+	$(call content_stamp,$(ECO_IN))
+
+$(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco.odb
 	$(call content_stamp,$(FINAL_IN))
 
 # ----------------------------------------------------------------------
@@ -96,6 +100,7 @@ $(STAMPS)/final.sha: FORCE | $(BUILD)/8_route.odb
 #   stitch       scan chains by location   build/talus/6_stitch.odb
 #   cts          clock trees and repair    build/talus/7_cts.odb
 #   route        global and detailed route build/talus/8_route.odb
+#   eco          repair on extracted wires build/talus/9_eco.odb
 #   final        fill, views and stream    build/talus/final.odb, final.def, final.v
 #   gds          the streamed layout       build/talus/final.gds
 #   signoff      every stage to GDS, then signoff and the project's checks
@@ -115,6 +120,7 @@ place:     $(BUILD)/5_place.odb
 stitch:    $(BUILD)/6_stitch.odb
 cts:       $(BUILD)/7_cts.odb
 route:     $(BUILD)/8_route.odb
+eco:       $(BUILD)/9_eco.odb
 final:     $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 flow-ci:   place
@@ -143,7 +149,7 @@ $(BUILD)/6_stitch.odb: $(STAMPS)/stitch.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/6_stitch.log
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 	@mkdir -p $(LOGS)
@@ -153,10 +159,14 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
+$(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+
 # One run writes the database, DEF, netlist, GDS and the layout picture
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(STAMPS)/final.sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/9_final.log
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log
 
 # ----------------------------------------------------------------------
 # Checks

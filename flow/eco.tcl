@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------
 #
 # Reads the routed database, times it on parasitics extracted from the
-# routed wires, repairs what is left of setup and hold, and routes only
-# what the repair changed. A database that already meets timing passes
-# through unchanged, so the stage can always run.
+# routed wires, and swaps cells on the failing setup paths to the faster
+# threshold flavour, which changes no wire. A database that already meets
+# setup passes through unchanged, so the stage can always run.
 
 source flow/common.tcl
 
@@ -14,14 +14,9 @@ load_design $build_dir/8_route.odb flow/talus_func.sdc
 
 set block [ord::get_db_block]
 
-set_routing_layers -signal M2-M7 -clock M5-M7
-foreach {layer adjustment} {M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.20 M7 0.20} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-
 # Parasitics of the routed wires, read for each corner
+define_process_corner -ext_model_index 0 X
 proc extract_routed {name} {
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::build_dir/$name.spef
     foreach corner {slow fast} {
@@ -45,71 +40,52 @@ proc summary {report title} {
 extract_routed 9_eco_before
 summary $report "routed database, extracted"
 
-set cells_before [llength [$block getInsts]]
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    # Master and place of every cell before the repair
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+# ----------------------------------------------------------------------
+# Threshold swaps on the failing setup paths
+# ----------------------------------------------------------------------
 
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 5 -max_utilization 70
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 70
-
-    # Only new and resized cells move in legalization
-    set unchanged {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            lappend unchanged $inst
-            $inst setPlacementStatus LOCKED
+# A repair that resized cells or added buffers on the routed database was
+# tried in run 14: the incremental global route of its 419 changed nets and
+# the detailed route after it gave 1.2 million markers after 30% of the
+# first pass, and was stopped. Cells of the kit's three threshold flavours
+# share outline and pins, so a swap to the SLVT flavour changes no wire and
+# the stage needs no routing. Clock cells, registers and macros stay.
+proc swap_candidates {} {
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                          -group_path_count 2000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL"} continue
+            set cell [get_name [$inst cell]]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> base flavour]} continue
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} continue
+            set name [get_full_name $inst]
+            if {[string match clk* $name] || [string match *delaybuf* $name]
+                || [string match hold* $name]} continue
+            if {![llength [get_lib_cells -quiet */${base}SL]]} continue
+            dict set names $name ${base}SL
         }
     }
-    detailed_placement
-    foreach inst $unchanged {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-
-    # Wires of every net on a new, resized or moved cell are taken up, so
-    # that the router routes them again and leaves the rest as they are
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO: [dict size $touched] nets to route again"
-    global_route -end_incremental -congestion_report_file $reports_dir/9_eco_congestion.rpt
-
-    detailed_route \
-        -output_drc $reports_dir/9_eco_drc.rpt \
-        -verbose    1
-    if {![design_is_routed]} {
-        error "the ECO route left unrouted nets"
-    }
+    return $names
 }
-set added [expr {[llength [$block getInsts]] - $cells_before}]
 
-# The database comes before extraction, which drops the router's patches
+set swapped 0
+for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < 0} {incr round} {
+    set candidates [swap_candidates]
+    if {![dict size $candidates]} break
+    dict for {name cell} $candidates {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+        incr swapped
+    }
+    puts [format "ECO round %d: %d cells to SLVT, worst setup %.1f ps" $round \
+              [dict size $candidates] [ps [sta::worst_slack_cmd max]]]
+}
+
 write_db $build_dir/9_eco.odb
 
-extract_routed 9_eco_after
-summary $report "after the ECO, extracted"
-puts $report [format "%-32s %10d" "cells added by the ECO" $added]
+# The swaps change no wire, so the extracted parasitics still hold
+summary $report "after the ECO"
+puts $report [format "%-32s %10d" "cells swapped to SLVT" $swapped]
 close $report
 puts [exec cat $reports_dir/9_eco_summary.txt]

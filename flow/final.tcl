@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_design $build_dir/8_route.odb flow/talus_func.sdc
+load_design $build_dir/9_eco.odb flow/talus_func.sdc
 
 set block [ord::get_db_block]
 
