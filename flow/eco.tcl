@@ -82,7 +82,28 @@ for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < 0} {incr round} {
               [dict size $candidates] [ps [sta::worst_slack_cmd max]]]
 }
 
-write_db $build_dir/9_eco.odb
+# Extraction drops the router's patches from the database in memory, so
+# the swaps are made on a fresh copy of the routed database and that copy
+# is written
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/8_route.odb
+set routed_block [[$routed getChip] getBlock]
+set changed 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set copy   [$routed_block findInst [$inst getName]]
+    if {$copy eq "NULL"} {
+        error "[$inst getName] is missing from the routed database"
+    }
+    if {[[$copy getMaster] getName] ne $master} {
+        $copy swapMaster [$routed findMaster $master]
+        incr changed
+    }
+}
+if {$changed != $swapped} {
+    error "$changed cells differ from the routed database, $swapped were swapped"
+}
+odb::write_db $routed $build_dir/9_eco.odb
 
 # The swaps change no wire, so the extracted parasitics still hold
 summary $report "after the ECO"
