@@ -31,7 +31,9 @@ RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 endif
 
 COMMON      := flow/common.tcl
-SDC_FILES   := flow/talus_func.sdc flow/talus_shift.sdc
+# The flow stages read the functional constraints only; the shift mode's
+# are read by the sign-off alone
+SDC_FILES   := flow/talus_func.sdc
 PIN_FILES   := $(sort $(wildcard flow/pins/*))
 
 SYNTH_IN     = flow/synth.tcl $(COMMON) $(RTL_FILES) $(wildcard design.json)
