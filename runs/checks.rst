@@ -42,3 +42,27 @@ core chain and 37 on the fabric chain). The port-register spread, clock insertio
 moved from the targets check to ``scripts/check_clocks.tcl``, which reads the
 routed database and its extracted parasitics at both corners. The four-state
 reset simulation passes on the frozen RTL.
+
+On the final database of run 14 (``make own-checks``, scripts of commit
+f88dfda with the fix below):
+
+===============================  =======  ==============================================
+Check                            Result   Figures
+===============================  =======  ==============================================
+``scripts/scan_shift.py``        pass     16 chains, 9,384 flops, on ``final.v``
+``scripts/reset_xcheck.py``      pass     523 samples, 2 fill beats
+``scripts/check_targets.tcl``    pass     47.9% starting utilization, 1.600:1, SLVT
+                                          16.1% of 63,843 cells, pin edges and order,
+                                          13.60 Gops/s
+``scripts/check_clocks.tcl``     fail     clk port registers within 32.8 ps of the mean
+                                          (slow) and 43.7 ps (fast), against 30; hclk
+                                          within 1.0 and 0.9 ps
+===============================  =======  ==============================================
+
+The first run of ``scripts/check_clocks.tcl`` on a routed database failed
+with ``FAIL clk slow: no registers found``: it read the arrivals from a
+timing graph that nothing had brought up to date. It now updates the graph
+first. The throughput figure of the targets check is read from the last
+function sign-off report in the build folder (``build/signoff/function``),
+which is not part of the full run's folder.
+

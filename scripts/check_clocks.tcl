@@ -33,6 +33,12 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
+# The arrivals are read from the timing graph, so it is brought up to date
+# first; without this the first run on a routed database found no
+# register arrival at all
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
 set table [clock_arrival_table [port_register_names]]
 file mkdir $reports_dir
 write_clock_arrival_table $table $reports_dir/check_clocks.txt
