@@ -123,12 +123,8 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 
 # rst_n has no phase relation to clk. With scan_mode high it also reaches
 # the synchronous reset of every core flop, and one core period from the
-# pin to the registers keeps that bound the same as in functional mode.
-# The bypass also gates the valid outputs (miss_valid, refill_ready and the
-# like) without a register between, and those paths keep the shift
-# period's port budgets: a bound of one core period on them cannot be met
-# under an output budget of 4 ns (-3.70 ns in the first full sign-off run).
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins] $core_period
+# pin keeps that bound the same as in functional mode.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 
 # No hold or removal check applies to an asynchronous pin
 set_false_path -hold -from [get_ports rst_n]
