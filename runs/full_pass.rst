@@ -272,3 +272,111 @@ They stand at the same place in all four columns, at y = 294.72 um, which
 points at the spacing between the tag macros' pins and the data macros' top
 edge in the floorplan; that reading has not been checked against the macro
 LEF. They are open.
+
+8 Run 14, ECO, final views and the full sign-off runs
+=====================================================
+
+Extracted after detailed routing (``build/talus/reports/9_eco_summary.txt``),
+run 14 read -29.1 ps of setup (TNS -344.9 ps, slow) and -7.2 ps of hold (TNS
+-41.2 ps, fast). A first ECO stage resized 51 cells and added 50 hold
+buffers, which left 419 nets to route again; the incremental global route and
+the detailed route after it reported 1,208,046 markers at 30% of the first
+pass and were stopped. The ECO stage was rewritten to swap cells of failing
+setup paths to the SLVT flavour of the same outline and pins, which changes no
+wire (commit c3d18ae): 111 swaps in one round gave +3.9 ps of setup, TNS 0.
+Hold stays at -7.2 ps, because a hold buffer needs new wires.
+
+The final stage adds fill, writes the database, DEF, netlist and GDS, and
+extracts once more: +3.9 ps setup and -7.2 ps hold, 4 router markers.
+
+Four full ``signoff run`` passes were made on this layout. Only the last is
+the record; the first three are kept here for what they showed.
+
+- Run A (04:38, ``-j 8``), stopped while ``drc`` and ``faults`` ran. Its
+  ``routing`` check found no patched wire (``note: no wire has a patch:
+  extract_parasitics drops them``): the ECO stage had written its database
+  after extraction. That gave 27,402 M2 minimum-area and 6,508 corner-spacing
+  markers, and ``lvs`` found 14 M2 shapes of the database missing from the
+  GDS, all inside scan flops. Commit 826bc03 writes the swaps into a fresh
+  copy of the routed database; after it ``lvs`` passes.
+- Run B, stopped: the project's own checks ran beside it and the ``rtl``
+  check's Yosys processes were killed for memory (exit -9).
+- Run C (``-j 8``, alone), stopped: ``rtl`` was killed for memory again
+  beside the sign-off's own parallel checks, and a trial shift SDC (bound on
+  rst_n to the registers only) failed ``sdc`` and ``constrained``; that SDC
+  was withdrawn (commit bf35d06).
+- Run D (05:41, ``-j 6``, alone) is the record below.
+
+Run D took 40 minutes and ended, in the command's own words::
+
+    SIGNOFF FAIL talus (not signed off): 25 passed; failed: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff/pending was empty when it started. Its checks, as printed:
+
+::
+
+    N/A    rebuilt      no [[rebuilt]] view is listed
+    PASS   lock         2 of 2 items passed, 0 s
+    N/A    frozen       the configuration freezes nothing
+    N/A    antenna      the kit has no antenna rules
+    PASS   size         2 of 2 items passed, 35 s
+    PASS   placement    4 of 4 items passed, 50 s
+    PASS   structure    7 of 7 items passed, 50 s
+    PASS   design       14 of 14 items passed, 77 s
+    PASS   grid         7 of 7 items passed, 100 s
+    PASS   crossings    8 of 8 items passed, 135 s
+    PASS   lvs          7 of 7 items passed, 257 s
+    PASS   parasitics   3 of 3 items passed, 479 s
+    FAIL   electrical   7 of 13 items passed, 480 s
+    FAIL   slack        37 of 42 items passed, 483 s
+    PASS   corners      11 of 11 items passed, 494 s
+    PASS   equiv        6 of 6 items passed, 595 s
+    PASS   coverage     3 of 3 items passed, 623 s
+    PASS   macros       11 of 11 items passed, 827 s
+    PASS   power        4 of 4 items passed, 844 s
+    PASS   constrained  19 of 19 items passed, 1126 s
+    PASS   clocks       16 of 16 items passed, 1126 s
+    PASS   exceptions   3 of 3 items passed, 1126 s
+    PASS   sdc          23 of 23 items passed, 1127 s
+    PASS   ir           2 of 2 items passed, 1238 s
+    PASS   bench        16 of 16 items passed, 1317 s
+    PASS   rtl          6 of 6 items passed, 1383 s
+    PASS   gatesim      24 of 24 items passed, 1803 s
+    FAIL   routing      5 of 6 items passed, 1952 s
+    PASS   mutants      2 of 2 items passed, 2219 s
+    PASS   drc          3 of 3 items passed, 2369 s
+    N/A    levels       no macro is a hardened block with a gds and no netlist
+    PASS   goals        2 of 2 items passed, 0 s
+    N/A    faults       no [[fault]] is listed for this run
+    N/A    record       20 figures were written to runs/signoff.csv, not compared
+
+The failing items, each now a row of signoff/pending:
+
+- ``electrical``: slew over 0.32 ns on 459 (SS), 451 (TT) and 492 (FF) pins
+  in both modes, worst 3.26 to 3.40 ns, at the SE pins of the clock-gate
+  copies. The stitch stage builds the scan-enable tree with the case analysis
+  on scan_en lifted; the tree stage then adds 415 gate copies to that tree,
+  and its repair runs with scan_en held at 0, which hides the net.
+- ``slack``: hold at FF in both modes, -7.2 ps, 12 endpoints, from
+  ``u_miss.refill_hold`` to the write data of the column 0 way 0 data macro.
+  The ECO stage adds no hold buffer.
+- ``slack``: output setup in shift mode, -3.70 ns (SS), from rst_n through
+  the reset bypass to refill_ready, miss_valid and bundle_valid. One core
+  period from rst_n (the locked bound on any delay) less the shift mode's
+  4 ns output budget leaves no time, whatever the layout; the outputs would
+  need their reset term from a register.
+- ``routing``: the four M4 spacing markers at the tag-to-data macro edge that
+  the router left.
+
+The sign-off's ``clocks`` check passes, while the project's
+``scripts/check_clocks.tcl`` measures the clk port registers at 32.8 ps
+(slow) and 43.7 ps (fast) from the mean, against the plan's 30 ps; that miss
+is listed under ``check_clocks``. ``drc`` and ``lvs`` pass (the kit has no LVS
+deck: the command traced metal and vias to the cells' pins). The figures of
+this run are in runs/signoff.csv, written by ``--record``.
+
+Run D judged the layout built by the flow scripts of commit 826bc03, with
+the constraints of commit bf35d06, which equal 826bc03's. Commit f88dfda took
+the shift-mode SDC out of the stage stamps, since no stage reads it; the
+stamps of run 14's stages were renewed to the new input lists without
+rerunning the stages.

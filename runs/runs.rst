@@ -47,6 +47,8 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        copies split by extent)
 14   04975e0     global       -58.4    -754     +3.6      0         \-     \-          full_pass.rst (after
                  route                                                                 repair; -188.3 before)
-14   04975e0     detailed     -29.1    \-       \-        \-        4      \-          full_pass.rst (extracted,
+14   04975e0     detailed     -29.1    -345     -7.2      \-        4      \-          full_pass.rst (extracted,
                  route                                                                 slow and fast)
+14   826bc03     ECO and      +3.9     0        -7.2      \-        4      \-          full_pass.rst (111 SLVT
+                 final                                                                 swaps; sign-off run D)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -10,21 +10,21 @@ fabric clock enables the cache, invalidates it and counts tag parity errors.
 The block is one flat hardened level, `talus`, in ASAP7, and the SoC places
 two copies.
 
-<img src="runs/placement_run12.png" width="180" alt="Placed talus block">
+<img src="runs/layout.png" width="180" alt="Routed talus block">
 
-*Placed block (run 12 of runs/runs.rst): four data-macro columns with their
-tag macros at the channel heads and the way-select chains in the channels,
-logic in the south.*
+*Routed block (run 14 of runs/runs.rst, picture written by flow/final.tcl), supply grid and fill hidden: four
+data-macro columns with their tag macros at the channel heads, logic in the
+south.*
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen and the outline is fixed.
-The first full pass (run 10, made with the scripts of commit `20c3853` and
-routed without repair at global route by commit `ca07c1b`) has run from
-synthesis of the frozen RTL through the clock trees, global routing and two
-passes of detailed routing, which was then stopped. No routed database, GDS or
-full `signoff run` exists yet. The figures below come from run 10 unless a row
-names another run (runs/runs.rst, runs/full_pass.rst).
+Run 14 (flow scripts of commit `826bc03`, run records in runs/runs.rst and
+runs/full_pass.rst) has gone from synthesis of the frozen RTL through scan,
+clock trees, global and detailed routing, an ECO stage, fill and GDS, and the
+full `signoff run` has judged it in both modes (`func`, `shift`) at the slow,
+typical and fast corners. The figures below come from run 14 and sign-off
+run D of that record unless a row names another run.
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/integration.rst), the
@@ -39,33 +39,38 @@ Closed:
 - Testbench: 12 runs pass on the RTL; coverage (99.3% of lines, 98.2% of
   branches), mutants (29 of 30, 20 of 20 in control logic) and the early
   constraint checks pass in CI.
-- Scan: 16 chains stitched by location (15 on `clk`, 1 on `hclk`).
-- The flow through global routing on the frozen netlist, with no overflow.
+- Scan: 16 chains stitched by location (15 on `clk`, 1 on `hclk`); the own
+  scan shift simulation flushes all 16 chains of `final.v`.
+- The flow to GDS: global route without overflow, detailed route with 4
+  router markers left, setup +3.9 ps after the ECO stage (extracted, slow).
+- The full sign-off run (run D of runs/full_pass.rst, section 8): `SIGNOFF
+  FAIL`, 25 checks passed, `routing`, `slack` and `electrical` failed, six not
+  applicable. `drc`, `lvs`, `rtl`, `equiv`, `gatesim`, `crossings`, `power`,
+  `ir`, `clocks`, `sdc` and `constrained` pass. signoff/pending was empty when
+  it started; its failing items are now listed there, and no run has been
+  made with that list yet.
+- The project's own checks on the final database (runs/checks.rst): scan
+  shift, four-state reset and targets pass; `check_clocks` fails (below).
 
-Open:
-- Detailed routing, fill, extraction, GDS and the full `signoff run`.
-  Run 10's detailed route went from 48,806 markers to 15,298 in two passes
-  (45 minutes a pass at 8 threads, 38.6 GB) and was stopped. Its Rect Only
-  markers on M2, M4 and M5 did not converge and need a look first. The router
-  and the sign-off's RTL comparison (two 17 GB processes) must each run
-  alone on this 48 GB machine. signoff/pending is empty, because no full
-  run has judged a layout. A scratch run of the sign-off's logic and layout
-  checks on an unrouted database showed the crossing entries' register names
-  and two constant outputs to be listed, both mended in signoff/talus.toml.
-- The project's checks that need the final netlist or a routed database,
-  the scan shift simulation on `final.v` and `scripts/check_clocks.tcl`, have
-  not run. `scripts/check_targets.tcl` passes on the clock tree database of
-  run 10, and the four-state reset simulation passes on the frozen RTL.
-- Timing. Run 10 is a first pass without closure: -250.9 ps of setup after
-  the clock tree and -803.9 ps setup, -304.5 ps hold at global route before
-  repair. The cause was the placement of the frozen netlist (-183.3 ps):
-  way-select gates pushed into the east strip and the corners, and a chain
-  that synthesis had gathered out of its column order. Two flow fixes after
-  run 10 bring placement to +10.0 ps with TNS 0 (run 12, commit `8f779f7`);
-  the clock tree, routing and sign-off have not run on them yet.
-- Port-register spread after the tree: -13.9 / +47.7 ps (slow) and
-  -3.9 / +58.4 ps (fast) around the mean, against the plan's 30 ps. Clock
-  insertion is 410 ps at the slow corner, against about 300 ps planned.
+Open (each sign-off miss stands in signoff/pending with its figure):
+- Slew: 459 to 492 pins over 0.32 ns in both modes, on the scan-enable net of
+  the 415 clock-gate copies that the tree stage adds after the scan-enable
+  tree is built; the tree stage's repair runs with scan_en held by case
+  analysis. The fix is in the flow, and needs a run from the tree stage.
+- Hold: -7.2 ps at the fast corner on 12 data-macro write inputs. The ECO
+  stage swaps thresholds only; hold buffers need an ECO that routes.
+- Shift mode: rst_n reaches refill_ready, miss_valid and bundle_valid through
+  the reset bypass with no register between, and misses by 3.70 ns under the
+  core-period bound and the 4 ns output budget. This needs an RTL change (the
+  reset term of those outputs from a register), which the report gives as
+  its reason.
+- Routing: 4 M4 spacing markers between tag-macro nets and the top edge of
+  the way-0 data macros, one a column.
+- Port-register spread 32.8 ps (slow) and 43.7 ps (fast) against 30 ps, and
+  clock insertion 424.5 ps (slow) against about 300 ps (`check_clocks`).
+- An ECO with added cells: resizing and hold buffers with incremental
+  rerouting gave 1.2 million router markers at 30% of the first pass and was
+  stopped (runs/full_pass.rst, section 8).
 - The uncovered victim branches for a parity error in way 1, 2 or 3
   (`talus_miss_ctrl.sv`, lines 154 to 156) need a per-entry parity injection
   in the tag macro model, and the AHB branch at `talus_ahb_slave.sv:130` is
@@ -84,21 +89,22 @@ The table gives each target of the specification and what was measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | +10.0 ps at placement (ideal clocks, slow corner); run 10 before the fixes: -183.3 ps at placement, -250.9 ps after the tree | run 12, run 10 |
+| Core clock | 850 MHz (1.176 ns) | setup +3.9 ps extracted after the ECO (own extraction, slow); sign-off setup passes in both modes but for the shift-mode reset outputs | run 14, sign-off run D |
+| Hold | no violation | -7.2 ps at the fast corner, 12 endpoints (data macro inputs) | sign-off run D |
 | Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | `test=workload`, signoff bench |
 | Redirect to first bundle | at most 6 cycles | 6 | `test=workload`, signoff bench |
-| Cells | about 49,000 (ceiling 98,000) | 51,218 after synthesis, 54,897 placed | run 12 |
-| Starting utilization | 48% | 48.0% | run 10 floorplan |
-| Aspect | 1.6:1, taller than wide | 330.480 / 206.496 = 1.60 | run 10 floorplan |
-| SLVT share | at most 35% of cells | 16.9% at placement | run 12 |
+| Cells | about 49,000 (ceiling 98,000) | 51,218 after synthesis, 63,843 in the final database | runs 12 and 14 |
+| Starting utilization | 48% | 47.9% | run 14, `check_targets` |
+| Aspect | 1.6:1, taller than wide | 330.480 / 206.496 = 1.60 | run 14, `check_targets` |
+| SLVT share | at most 35% of cells | 16.1% | run 14, `check_targets` |
 | Coverage | 90% lines and branches | 99.3% lines, 98.2% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
-| Port budgets, uncertainty, derates | as locked | early checks pass | signoff --early on run 12 |
-| Hold, fast corner | no violation | +5.0 ps after the tree, -304.5 ps at global route | run 10 |
-| Port-register spread | 30 ps of the mean | -13.9 / +47.7 ps slow, -3.9 / +58.4 ps fast, after the tree | run 10 |
-| Global-route overflow | none | 0 on M2 to M7 | runs 10 and 12 |
-| Static IR drop | 3% per rail | not yet judged on a routed database | open |
-| DRC, LVS | no error | not yet judged on a routed database | open |
+| Port-register spread | 30 ps of the mean | 32.8 ps slow, 43.7 ps fast (`check_clocks`); the sign-off's clocks check passes | run 14 |
+| Clock insertion | about 300 ps | 424.5 ps slow, 272.4 ps fast (`check_clocks`) | run 14 |
+| Slew | Liberty and SDC limits | 459 to 492 pins over 0.32 ns, on the scan-enable net of the clock-gate copies | sign-off run D |
+| Global-route overflow | none | 0 on M2 to M7 | run 14 |
+| Static IR drop | 3% per rail | passes | sign-off run D |
+| DRC, LVS | no error | DRC passes (the kit's deck); the kit has no LVS deck, and the sign-off's metal trace passes; 4 router spacing markers | sign-off run D |
 
 ## Tools
 
@@ -128,12 +134,17 @@ after 18 minutes on this 15-core machine.
 | `make sim` | all bench runs on the RTL |
 | `make model` | Murphi models (outside CI) |
 | `make synth` ... `make place` | `build/talus/1_synth.v` to `5_place.odb` |
-| `make stitch cts route final` | scan chains, clock trees, routing, views |
+| `make stitch cts route eco final` | scan chains, clock trees, routing, the ECO stage, views |
 | `make gds` | `build/talus/final.gds` |
-| `make signoff` | every stage to GDS, `signoff run`, and the own checks |
+| `make signoff` | every stage to GDS, `signoff run`, and the own checks (`make own-checks`) |
 
 Each stage saves its database and reruns only when the content of its inputs
-changes. `FLOW_THREADS` (8) is fixed so that runs repeat exactly.
+changes. `FLOW_THREADS` (8) is fixed so that runs repeat exactly. On this
+15-core, 48 GB machine synthesis to GDS takes about 3 h 15 min, of which
+detailed routing is 2 h 15 min at a peak of 35.5 GB (run 14). The router and
+the sign-off run need the machine to themselves: the sign-off's `rtl` check
+runs two Yosys processes of about 17 GB each, and at `-j 8` beside its other
+checks it was killed for memory; run D used `-j 6`.
 
 ## Layout
 
