@@ -380,3 +380,7 @@ the constraints of commit bf35d06, which equal 826bc03's. Commit f88dfda took
 the shift-mode SDC out of the stage stamps, since no stage reads it; the
 stamps of run 14's stages were renewed to the new input lists without
 rerunning the stages.
+
+With the rows in place, ``signoff run --only slack,electrical`` (its own
+``--out``) reads ``OPEN`` for both checks, each failing item marked open. The
+``routing`` row has not been run against the list.

@@ -47,8 +47,9 @@ Closed:
   FAIL`, 25 checks passed, `routing`, `slack` and `electrical` failed, six not
   applicable. `drc`, `lvs`, `rtl`, `equiv`, `gatesim`, `crossings`, `power`,
   `ir`, `clocks`, `sdc` and `constrained` pass. signoff/pending was empty when
-  it started; its failing items are now listed there, and no run has been
-  made with that list yet.
+  it started; its failing items are now listed there. A run of `slack` and
+  `electrical` alone with that list reads OPEN for both (every failing item
+  is listed); the `routing` row has not been run against the list.
 - The project's own checks on the final database (runs/checks.rst): scan
   shift, four-state reset and targets pass; `check_clocks` fails (below).
 
