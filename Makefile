@@ -196,11 +196,13 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off outside CI. The project's checks run even when signoff
-# fails, so that one run lists every miss.
+# fails, so that one run lists every miss. Six cores: at eight, the rtl
+# check's two Yosys processes were killed for memory beside the others on
+# a 48 GB machine.
 .PHONY: signoff
 
 signoff: gds
-	status=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=$$?; echo $$status > $(BUILD)/signoff.status
+	status=0; signoff run signoff/$(DESIGN).toml -j 6 --out build/signoff/$(DESIGN) || status=$$?; echo $$status > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD)/signoff.status)
 
