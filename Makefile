@@ -47,7 +47,7 @@ CTS_IN       = flow/cts.tcl $(COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb
 ROUTE_IN     = flow/route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/7_cts.odb
 DETAIL_IN    = flow/detail.tcl $(COMMON) $(BUILD)/8_global.odb
 ECO_IN       = flow/eco.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
-FINAL_IN     = flow/final.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
+FINAL_IN     = flow/final.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
 
 # Content stamps. A stage reruns when the content of its inputs changes,
 # never on dates alone. The recipe rewrites a stamp only when the hash of
@@ -215,7 +215,10 @@ ci:
 .PHONY: signoff
 
 # Rev A is signed off first, then the rev B ECO is run on its database and
-# signed off; the target fails if either fails.
+# signed off; the target fails if either fails. SIGNOFF_FLAGS passes flags
+# to both signoff runs, such as --record to rewrite runs/signoff.csv from a
+# closing run.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-reva
 
 signoff:
@@ -225,7 +228,7 @@ signoff:
 	exit $$status
 
 signoff-reva: gds views
-	status=0; signoff run signoff/$(DESIGN).toml -j 6 --out build/signoff/$(DESIGN) || status=$$?; echo $$status > $(BUILD)/signoff.status
+	status=0; signoff run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=$$?; echo $$status > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD)/signoff.status)
 

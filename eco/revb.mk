@@ -9,7 +9,7 @@ REVB_LOGS   := $(REVB)/logs
 # Both stages read the incremental routing procs, whose detailed route
 # runs on ROUTE_THREADS
 REVB_PINS_IN  = eco/revb.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) flow/pins/east_rev_b.pins $(BUILD)/final.odb
-REVB_FINAL_IN = eco/revb_final.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) $(REVB)/1_pins.odb
+REVB_FINAL_IN = eco/revb_final.tcl flow/eco_route.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(REVB)/1_pins.odb
 
 $(REVB_STAMPS)/pins.sha: FORCE | $(BUILD)/final.odb
 	@mkdir -p $(REVB_STAMPS)
@@ -45,7 +45,7 @@ $(REVB)/final.odb $(REVB)/final.gds &: $(REVB_STAMPS)/final.sha
 # As for rev A, the own check runs even when signoff fails, so that one run
 # lists every miss
 signoff-revb: revb views-revb
-	status=0; signoff run signoff/$(DESIGN)_revb.toml -j 6 --out build/signoff/$(DESIGN)_revb || status=$$?; echo $$status > $(REVB)/signoff.status
+	status=0; signoff run signoff/$(DESIGN)_revb.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb || status=$$?; echo $$status > $(REVB)/signoff.status
 	$(MAKE) --no-print-directory own-checks-revb
 	@exit $$(cat $(REVB)/signoff.status)
 

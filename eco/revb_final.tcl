@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/eco_route.tcl
+source flow/finish.tcl
 
 set revb_dir     build/talus_revb
 set revb_reports $revb_dir/reports
@@ -112,71 +113,12 @@ puts $report [format "%-32s %10d" "cells removed" $removed]
 puts $report [format "%-32s %10d" "router markers" $markers]
 
 # ----------------------------------------------------------------------
-# Fill
+# Fill, database, DEF, netlist and GDS stream, as in the final stage
 # ----------------------------------------------------------------------
 
-# The final stage's fill: the wide decaps close the long gaps, in every
-# threshold flavour
-set fillers {}
-foreach flavour {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------
-# Database, DEF and netlist
-# ----------------------------------------------------------------------
-
-write_db  $revb_dir/final.odb
-write_def $revb_dir/final.def
-
-set physical_only {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-        lappend physical_only [$master getName]
-    }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $revb_dir/final.v
-
-# ----------------------------------------------------------------------
-# GDS stream
-# ----------------------------------------------------------------------
-
-# As in the final stage: the platform's technology file with absolute LEF
-# paths, because KLayout resolves relative ones from the DEF's folder
-set file [open $platform_dir/KLayout/asap7.lyt]
-set technology [read $file]
-close $file
-set lef_files ""
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-    append lef_files "<lef-files>[file normalize $lef]</lef-files>"
-}
-regsub {<lef-files>[^<]*</lef-files>} $technology $lef_files technology
-set layer_file $revb_dir/talus.lyt
-set file [open $layer_file w]
-puts -nonewline $file $technology
-close $file
-
-set cell_gds {}
-foreach flavour {L R SL} {
-    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
-}
-set ::env(GDS_ALLOW_EMPTY) {fakeram7_.*}
-exec klayout -zz \
-    -rd design_name=$design_name \
-    -rd in_def=$revb_dir/final.def \
-    -rd in_files=[join $cell_gds] \
-    -rd seal_file= \
-    -rd out_file=$revb_dir/final.gds \
-    -rd tech_file=$layer_file \
-    -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py \
-    >@ stdout 2>@ stderr
+finish_fill
+finish_write $revb_dir
+finish_stream $revb_dir
 
 # ----------------------------------------------------------------------
 # Extracted timing

@@ -97,17 +97,22 @@ proc swap_candidates {} {
     return $names
 }
 
-set swapped 0
-for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < 0} {incr round} {
-    set candidates [swap_candidates]
-    if {![dict size $candidates]} break
-    dict for {name cell} $candidates {
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
-        incr swapped
+# Returns the number of cells swapped
+proc setup_swaps {label} {
+    set swapped 0
+    for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < 0} {incr round} {
+        set candidates [swap_candidates]
+        if {![dict size $candidates]} break
+        dict for {name cell} $candidates {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+            incr swapped
+        }
+        puts [format "ECO %s round %d: %d cells to SLVT, worst setup %.1f ps" $label $round \
+                  [dict size $candidates] [ps [sta::worst_slack_cmd max]]]
     }
-    puts [format "ECO round %d: %d cells to SLVT, worst setup %.1f ps" $round \
-              [dict size $candidates] [ps [sta::worst_slack_cmd max]]]
+    return $swapped
 }
+set swapped [setup_swaps "setup"]
 
 # ----------------------------------------------------------------------
 # Threshold swaps on the failing hold paths
@@ -152,29 +157,34 @@ proc hold_candidates {} {
 
 # A swap may not take setup below 5 ps where it was above. Without that
 # bound the swaps on run 14 took setup from +3.9 to 0.0 ps.
-set setup_keep   [sta::time_ui_sta 5]
-set hold_swapped 0
-for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
-    set candidates [hold_candidates]
-    set kept 0
-    dict for {name cells} $candidates {
-        lassign $cells cell slower
-        set setup_before [sta::worst_slack_cmd max]
-        set hold_before  [sta::worst_slack_cmd min]
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$slower] 0]
-        if {[sta::worst_slack_cmd max] < min($setup_keep, $setup_before)
-            || [sta::worst_slack_cmd min] < $hold_before} {
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
-        } else {
-            incr kept
+# Returns the number of cells swapped
+proc hold_swaps {label} {
+    set setup_keep   [sta::time_ui_sta 5]
+    set hold_swapped 0
+    for {set round 1} {$round <= 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
+        set candidates [hold_candidates]
+        set kept 0
+        dict for {name cells} $candidates {
+            lassign $cells cell slower
+            set setup_before [sta::worst_slack_cmd max]
+            set hold_before  [sta::worst_slack_cmd min]
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$slower] 0]
+            if {[sta::worst_slack_cmd max] < min($setup_keep, $setup_before)
+                || [sta::worst_slack_cmd min] < $hold_before} {
+                replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+            } else {
+                incr kept
+            }
+            if {[sta::worst_slack_cmd min] >= 0} break
         }
-        if {[sta::worst_slack_cmd min] >= 0} break
+        incr hold_swapped $kept
+        puts [format "ECO %s round %d: %d cells tried, %d kept, worst hold %.1f ps" \
+                  $label $round [dict size $candidates] $kept [ps [sta::worst_slack_cmd min]]]
+        if {!$kept} break
     }
-    incr hold_swapped $kept
-    puts [format "ECO hold round %d: %d cells tried, %d kept, worst hold %.1f ps" \
-              $round [dict size $candidates] $kept [ps [sta::worst_slack_cmd min]]]
-    if {!$kept} break
+    return $hold_swapped
 }
+set hold_swapped [hold_swaps "hold"]
 
 # ----------------------------------------------------------------------
 # Hold buffers, resizing and electrical repair
@@ -262,21 +272,48 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
 }
 
 # ----------------------------------------------------------------------
-# Database and extracted timing
+# Swaps on the new wires, database and extracted timing
 # ----------------------------------------------------------------------
 
-# The database is written first, because extraction drops the router's
-# patches from memory
-write_db $build_dir/9_eco.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $after_spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $after_spef
+# The new wires are extracted in a session of their own, as at the start,
+# so that this session keeps the router's patches. Their slack differs
+# from the estimate that the repair saw, and threshold swaps, which change
+# no wire, take the last setup and hold misses.
+set routed_swapped 0
+set routed_hold    0
+if {$added || $removed || $resized} {
+    write_db $build_dir/9_eco_routed.odb
+    exec openroad -exit -no_init -no_splash << "
+        read_db $build_dir/9_eco_routed.odb
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $after_spef
+    " >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $after_spef
+    }
+    summary $report "after the ECO route, extracted, before the swaps on the new wires"
+    set routed_swapped [setup_swaps "routed setup"]
+    set routed_hold    [hold_swaps "routed hold"]
+    incr swapped      $routed_swapped
+    incr hold_swapped $routed_hold
+    write_db $build_dir/9_eco.odb
+    file delete $build_dir/9_eco_routed.odb
+} else {
+    # Swaps alone change no wire, and the database is extracted here
+    # after it is written, because extraction drops the router's patches
+    write_db $build_dir/9_eco.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $after_spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $after_spef
+    }
 }
 
 summary $report "after the ECO, extracted"
+puts $report [format "%-32s %10d" "swaps on the new wires, setup" $routed_swapped]
+puts $report [format "%-32s %10d" "swaps on the new wires, hold"  $routed_hold]
 puts $report [format "%-32s %10d" "cells added"           $added]
 puts $report [format "%-32s %10d" "cells removed"         $removed]
 puts $report [format "%-32s %10d" "cells resized"         $resized]

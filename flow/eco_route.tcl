@@ -162,9 +162,29 @@ proc eco_legalize {changed_instances} {
 # ----------------------------------------------------------------------
 
 # Routes the touched nets and every net on a new, resized or moved cell
-# again, leaves every other wire as it is, and returns the router's marker
-# count
-proc eco_reroute {touched_nets drc_report} {
+# again and returns the router's marker count. With scope "touched" every
+# other wire stays as it is. With scope "all" (the default) every signal
+# wire is taken up and the detailed router routes the whole block again
+# along the guides: the global route of the untouched nets stays, and only
+# the touched nets get new guides.
+#
+# Why "all": on run 15 the touched-only route stopped four times with
+# DRT-1231 (a pin without access point) on scan pins of untouched flops,
+# in the router's third pass, where it rips up and reroutes every net near
+# a marker. The router raises DRT-1231 when none of a pin's access points
+# lies inside the worker's box, which happens when an old wire ends on the
+# pin at a point that this session's pin access did not give it; this
+# session's pin access found 596 unique instances against 597 in the
+# detailed route stage, so the points can differ. That reading of the
+# cause is not proven. A retry in the same session also started from the
+# router's state of the failed attempt, and its markers after the first
+# pass rose with each retry (3,029, 5,127, 7,241, 9,343). With every
+# signal wire taken up, every net is routed against this session's access
+# points, as in the detailed route stage.
+proc eco_reroute {touched_nets drc_report {scope all}} {
+    if {$scope ni {all touched}} {
+        error "eco_reroute: scope is all or touched, not $scope"
+    }
     set block [ord::get_db_block]
 
     set nets [dict create]
@@ -211,11 +231,21 @@ proc eco_reroute {touched_nets drc_report} {
         puts "ECO: untouched nets without wires: [lrange $others 0 19]"
     }
 
+    # Nets whose wires are taken up: the touched ones, or every signal net
+    set reroute $nets
+    if {$scope eq "all"} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set reroute [$net getName] $net
+        }
+    }
     set unguided {}
-    dict for {name net} $nets {
+    set taken    0
+    dict for {name net} $reroute {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr taken
         }
         if {![llength [$net getGuides]]
             && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -223,8 +253,9 @@ proc eco_reroute {touched_nets drc_report} {
         }
     }
     if {[llength $unguided]} {
-        error "[llength $unguided] touched nets have no route guides: [lrange $unguided 0 9]"
+        error "[llength $unguided] nets to route have no route guides: [lrange $unguided 0 9]"
     }
+    puts "ECO: scope $scope, wires of $taken nets taken up for the detailed route"
 
     return [eco_route::detailed $drc_report]
 }

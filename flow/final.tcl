@@ -3,85 +3,18 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/finish.tcl
 
 set ::clock_tree_built 1
 load_design $build_dir/9_eco.odb flow/talus_func.sdc
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------
-# Fill
+# Fill, database, DEF, netlist and GDS stream (flow/finish.tcl)
 # ----------------------------------------------------------------------
 
-# Every gap in every row is filled and the taps stay. The kit's fillers are
-# one and two sites wide, so the wide decap cells, whose metal stays inside
-# the rails, fill the long gaps and keep the instance count down. Each
-# threshold flavour is offered, since a gap takes the implant of the cells
-# beside it.
-set fillers {}
-foreach flavour {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------
-# Database, DEF and netlist
-# ----------------------------------------------------------------------
-
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
-
-# The netlist leaves out fill and taps, which have no function
-set physical_only {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-        lappend physical_only [$master getName]
-    }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/final.v
-
-# ----------------------------------------------------------------------
-# GDS stream
-# ----------------------------------------------------------------------
-
-# The platform's technology file with the flow's LEFs. The paths are made
-# absolute because KLayout resolves relative ones from the DEF's folder,
-# and a LEF that it misses costs the vias with only a warning.
-set file [open $platform_dir/KLayout/asap7.lyt]
-set technology [read $file]
-close $file
-set lef_files ""
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-    append lef_files "<lef-files>[file normalize $lef]</lef-files>"
-}
-regsub {<lef-files>[^<]*</lef-files>} $technology $lef_files technology
-set layer_file $build_dir/talus.lyt
-set file [open $layer_file w]
-puts -nonewline $file $technology
-close $file
-
-# Cells stay instances of the kit's cell GDS. The macros ship no GDS and
-# stay empty cells, which the checks read as black boxes.
-set cell_gds {}
-foreach flavour {L R SL} {
-    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
-}
-set ::env(GDS_ALLOW_EMPTY) {fakeram7_.*}
-exec klayout -zz \
-    -rd design_name=$design_name \
-    -rd in_def=$build_dir/final.def \
-    -rd in_files=[join $cell_gds] \
-    -rd seal_file= \
-    -rd out_file=$build_dir/final.gds \
-    -rd tech_file=$layer_file \
-    -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py \
-    >@ stdout 2>@ stderr
+finish_fill
+finish_write $build_dir
+finish_stream $build_dir
 
 # ----------------------------------------------------------------------
 # Layout picture
