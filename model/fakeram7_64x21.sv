@@ -31,10 +31,10 @@ module fakeram7_64x21 (
     bank = -1;
     way  = -1;
     for (int i = 0; i + 8 < path.len(); i++) begin
-      if (path.substr(i, i + 7) == "tag_bank" && path[i + 8] inside {"0", "1"}) begin
+      if (path.substr(i, i + 7) == "tag_bank" && (path[i + 8] == "0" || path[i + 8] == "1")) begin
         bank = path[i + 8] - "0";
       end
-      if (i + 6 < path.len() && path.substr(i, i + 5) == "g_way[" && path[i + 6] inside {"0", "1", "2", "3"}) begin
+      if (i + 6 < path.len() && path.substr(i, i + 5) == "g_way[" && path[i + 6] >= "0" && path[i + 6] <= "3") begin
         way = path[i + 6] - "0";
       end
     end
@@ -49,8 +49,14 @@ module fakeram7_64x21 (
   // The flip is applied on the read path only, so the stored word stays intact.
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
+`ifdef TALUS_NO_ENTRY_FLIPS
+      // The four-state reset check injects no fault, and Icarus cannot
+      // index a package array by a variable here
+      if (talus_tb_pkg::tag_flip_sets[addr_in]) begin
+`else
       if (talus_tb_pkg::tag_flip_sets[addr_in] ||
           (macro_number >= 0 && talus_tb_pkg::tag_flip_entries[macro_number][addr_in])) begin
+`endif
         rd_out <= mem[addr_in] ^ talus_tb_pkg::tag_flip_mask;
       end else begin
         rd_out <= mem[addr_in];

@@ -24,7 +24,10 @@ Run  Commit      What ran
                  (kept)
 15b  8499d7f     Clock tree with the free-running port registers grouped by
                  interface (withdrawn)
-15   ad9590e     Floorplan to GDS with the fixes of section 2, the ECO stage
+15   ad9590e     Floorplan to the detailed route with the fixes of section 2;
+                 its first ECO route (touched nets only) was stopped
+15   68c24a2     ECO stage again on run 15's routed database, with every
+                 signal wire routed again (section 2.4), final stage, views
                  and the full ``signoff run``
 ===  ==========  ===============================================================
 
@@ -87,9 +90,35 @@ The ECO stage now extracts in a session of its own and edits a clean copy
 that reads the SPEF. Failing setup paths get SLVT swaps, failing hold paths
 get slower-threshold swaps (SLVT to LVT, LVT to RVT) where setup keeps 5 ps,
 and only what remains gets hold buffers, legalized with the other cells
-locked and routed incrementally. A DRT-1231 on an untouched net takes up that
-net's wires and starts the route again. On run 14 the swaps took setup from
+locked and routed incrementally. On run 14 the swaps took setup from
 -29.1 to +3.9 ps (111 cells) and hold from -7.2 to -3.9 ps (11 cells).
+
+Run 15's first ECO routed the 330 touched nets alone and kept every other
+wire. Its router stopped four times with DRT-1231 (a pin without access
+point), each time in its third pass, on scan pins of untouched flops
+(``u_line_pair.lp_data[292]_reg/SE``,
+``u_line_queue.g_entry[2].data[17]_reg/SI``,
+``u_fetch_queue.g_entry[2].stored[215]_reg/SE``,
+``u_line_pair.lp_data[587]_reg/SI``). The stage then took up that net's
+wires and ran the router again in the same session. Each new attempt
+started from the state of the failed one: the markers after the first pass
+rose from 3,029 to 5,127, 7,241 and 9,343, and the route was stopped after
+2 h 30 min. From the router's source, the error is raised when none of a
+pin's access points lies inside the worker's box. The third pass rips up
+every net near a marker, untouched ones too, and an old wire can then end
+on a pin at a point that this session's pin access did not give it. The
+ECO session's pin access found 596 unique instances against 597 in the
+detailed route stage, so the points can differ. No test has proven this
+reading.
+
+The ECO stage now takes up every signal wire once the touched nets have
+their new guides, and the detailed router routes the whole block again
+along the kept guides against one pin access, as the detailed route stage
+does. Threshold swaps then run once more on the extracted new wires, since
+they change no wire. This is not the incremental route of the touched nets
+alone that the ECO was meant to be, and that item stays open; the cause
+above is the first thing to test (each retry in a fresh session, and the
+nets on pins whose access changes taken up at the start).
 
 2.5 Port-register spread and insertion
 --------------------------------------
@@ -136,14 +165,37 @@ Global route        -3.8        +2.5        after repair (run 14: -58.4 and +3.6
 Detailed route      \-          \-          0 router markers (run 14: 4), 923 mm of
                                             wire, 1 h 16 min at 12 threads, peak
                                             34.7 GB in its own session
+ECO, extracted      -16.3       -4.4        routed database before the ECO; 16 slew
+                                            and capacitance misses (functional mode)
 ECO, extracted      +1.1        -4.4        after 42 SLVT swaps and 1 hold swap
+ECO route           +1.7        +1.2        after 36 slew buffers on 26 nets, 133
+                                            hold buffers and 1 resize, every signal
+                                            wire routed again: 0 markers, 923 mm,
+                                            1 h 39 min at 12 threads, peak 38.5 GB;
+                                            no swap needed on the new wires
+Final, extracted    +1.7        +1.2        4 pins over the 0.32 ns slew limit
+                                            with the scan case lifted
 ==================  ==========  ==========  ==========================================
 
-The ECO stage then found 26 slew violations (36 buffers) and 129 hold
-endpoints (133 hold buffers), and started the incremental route of 330
-touched nets. Its router met DRT-1231 on two untouched nets, took up their
-wires and restarted, and stood at 80% of a pass with 8,609 markers and
-37 GB when this record was written. The ECO route, the final views and the
-sign-off of run 15 have not run to their end, so no sign-off verdict of run
-15 exists. The 0 markers of the detailed route show the tag-stack gap fix;
-the slew, hold and port-register classes are unverified by the sign-off.
+The first ECO route of run 15 (touched nets only) was stopped as section
+2.4 describes. The second ran the ECO stage of commit ``68c24a2`` on the
+same routed database: the same swaps and buffers, then every signal wire
+routed again. The final database has 0 router markers, setup +1.7 ps at
+the slow corner and hold +1.2 ps at the fast corner, from the final
+stage's own extraction with both corners read.
+
+Four pins stay over the 0.32 ns slew limit in the final stage's report:
+
+- ``_83248_/A`` and ``_83249_/A``, 358 ps, on net ``_42014_``. One
+  TIELOx1 drives 34 pins across the block, because synthesis maps each
+  constant to a single tie cell (``hilomap -singleton``) and no stage
+  splits its fanout. An SLVT tie changes nothing. The fix is a tie cell
+  beside each load after global placement (``repair_tie_fanout``), which
+  needs a new run from the placement.
+- ``u_realign.u_gate.u_icg/SE`` (322.8 ps) and
+  ``u_realign.u_gate.u_icg_split390/SE`` (320.5 ps), on a scan-enable net
+  of 19 pins driven by a repair buffer (``wire21697``, BUFx4f, LVT). The
+  ECO's ``repair_design`` judged the wires before the block was routed
+  again. Tried on the final database, an SLVT swap of that buffer takes
+  both pins under the limit with setup and hold unchanged; the ECO stage
+  does not yet make such swaps.

@@ -56,6 +56,9 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 15   ad9590e     global       -3.8     -4       +2.5      0         \-     \-          closure.rst (after
                  route                                                                 repair; -145.5 before)
 15   ad9590e     detailed     +1.1     \-       -4.4      \-        0      \-          closure.rst (extracted
-                 route                                                                 after ECO swaps; ECO
-                                                                                       route unfinished)
+                 route                                                                 after ECO swaps; first
+                                                                                       ECO route stopped)
+15   68c24a2     ECO and      +1.7     0        +1.2      \-        0      \-          closure.rst (169 cells
+                 final                                                                 added, every wire routed
+                                                                                       again; 4 slew pins)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

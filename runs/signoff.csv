@@ -1,21 +1,21 @@
 name,figure,value
-talus,bench_cycles,11269
+talus,bench_cycles,11301
 talus,bench_hit_bundles_per_cycle,1
-talus,bench_hit_phase_end_ns,8277
+talus,bench_hit_phase_end_ns,8275
 talus,bench_hit_phase_start_ns,4223
 talus,bench_padding_stream_bundles_per_cycle,1
 talus,bench_redirect_latency_cycles,6
 talus,bench_two_line_bundles_per_cycle,1
-talus,cell_area_um2,9159.02
+talus,cell_area_um2,9068.76
 talus,core_area_um2,68242.8
 talus,die_area_um2,70581.2
-talus,excepted_endpoints,298
-talus,exceptions,16
-talus,hold_slack_ns,-0.007204
+talus,excepted_endpoints,94
+talus,exceptions,15
+talus,hold_slack_ns,0.001223
 talus,max_delays_ns,1.176
 talus,period_ns,1.176
-talus,power_mw,145.517
-talus,setup_slack_ns,-3.70441
+talus,power_mw,145.02
+talus,setup_slack_ns,0.001723
 talus,synth_cells,51194
-talus,timed_endpoints,48527
-talus,wire_length_um,949911
+talus,timed_endpoints,48496
+talus,wire_length_um,923210

@@ -35,7 +35,7 @@ if missing:
 
 os.makedirs(WORK, exist_ok=True)
 binary = os.path.join(WORK, "reset_xcheck.vvp")
-steps = (["iverilog", "-g2012", "-o", binary, "-s", "reset_xcheck_tb"] + sources, ["vvp", "-n", binary])
+steps = (["iverilog", "-g2012", "-DTALUS_NO_ENTRY_FLIPS", "-o", binary, "-s", "reset_xcheck_tb"] + sources, ["vvp", "-n", binary])
 for command in steps:
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=900)
