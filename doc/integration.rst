@@ -201,7 +201,11 @@ extraction rules, so one SPEF serves all three corners. The SDC files are
 those of the flow, and the functional one already holds the rev B budgets of
 the west pins, which also meet rev A's. The LEF abstracts and the Liberty
 models are kept in ``views/reva`` and ``views/revb`` of the repository, and
-the sign-off holds them equal to the rebuilt ones.
+the sign-off holds them equal to the rebuilt ones. The rev A views are
+those of run 15. The rev B views in ``views/revb`` still come from a trial
+of the ECO on run 14 that was not routed, and no rev B database of run 15
+has been built yet, so rev B's ``rebuilt`` check is expected to fail until
+they are renewed.
 
 9.2 Pin order
 -------------
@@ -261,18 +265,18 @@ the grid, and its drop is measured by its own sign-off.
 The Liberty models carry the clock tree of the block in the arcs from
 ``clk`` and ``hclk``. The rev B ECO keeps the tree, so both revisions carry
 the same latency. The following table gives the insertion of ``clk`` in the
-rev A models of run 14, as the models state it (rising edge) and as the mean
+rev A models of run 15, as the models state it (rising edge) and as the mean
 arrival at the registers.
 
 ======  ====================  ====================  ====================
 Corner  Shortest path (ps)    Longest path (ps)     Mean arrival (ps)
 ======  ====================  ====================  ====================
-SS      308.6                 485.7                 396.0
-TT      247.7                 401.2                 309.9
-FF      212.7                 356.3                 262.2
+SS      301.9                 458.2                 377.8
+TT      243.1                 366.9                 297.1
+FF      210.3                 316.1                 252.2
 ======  ====================  ====================  ====================
 
-The mean arrival of ``hclk`` is 47.2 ps (SS), 37.1 ps (TT) and 31.7 ps (FF).
+The mean arrival of ``hclk`` is 47.9 ps (SS), 37.7 ps (TT) and 32.2 ps (FF).
 The figures leave out the driver of the clock port, which the tile's own
 tree supplies.
 

@@ -15,72 +15,86 @@ two copies.
 *Final database of run 14, drawn by scripts/floorplan_picture.py: data
 columns c0 to c3 with their tag banks at the channel heads, cells coloured by
 unit (flow buffers grey), ports by pin group. A gate takes the unit of the net
-it drives or of its neighbours. The routed picture is runs/layout.png.*
+it drives or of its neighbours. Run 15 keeps this floorplan but for the
+0.54 um gap under each tag stack. The routed picture of run 15 is
+runs/layout.png.*
 
 ## Status
 
-The block is **not signed off**, and neither revision has a sign-off verdict
-from the current flow. Release 1.0 is not reached. The last full sign-off
-(run D of run 14, flow of commit `826bc03`) gave `SIGNOFF FAIL` with
-`routing`, `slack` and `electrical` failed; its figures stand in the table
-below unless a row names run 15.
+Release 1.0 is **not reached**, and neither revision is signed off.
 
-Run 15 (commits `8499d7f` to `ad9590e`, record in runs/closure.rst) carries a
-fix for each failing class and reached the ECO stage:
-- Routing: the tag stacks now stand 0.54 um above the data macros (they
-  rested on them), and the detailed route ended with 0 markers (run 14: 4).
-- Shift-mode reset outputs: rst_n is a constant of shift mode by case
-  analysis; `sdc`, `constrained` and `crossings` pass with it on run 14.
-- Slew: the tree and route stages repair the scan-enable nets with their
-  case analysis lifted. Not yet judged by the sign-off.
-- Setup and hold: global route after repair -3.8 ps and +2.5 ps (run 14:
-  -58.4 and +3.6); extracted after the ECO swaps +1.1 ps and -4.4 ps.
-- The ECO stage now adds and resizes cells with incremental routing of the
-  touched nets; the cause of run 14's 1.2 million markers (extraction
-  dropping router patches) is fixed. Run 15's ECO route (169 cells, 330
-  nets) had not finished when this was written.
+Rev A: run 15 (flow of commit `68c24a2` from the ECO stage on, `ad9590e`
+before it; record in runs/closure.rst) went to GDS and through the full
+`signoff run`. Every sign-off check passes but `electrical`, which is open
+on 4 slew pins (listed in signoff/pending):
+- `_83248_/A` and `_83249_/A`, 349 to 358 ps against 320 ps at every corner:
+  one tie-low cell drives 34 pins across the block, because synthesis maps
+  each constant to a single tie cell and no stage splits its fanout.
+- Two scan-enable pins of clock-gate copies at SS only (322.8 and 320.5 ps
+  in the final stage's report), whose repair buffer met the limit on the
+  wires before the ECO routed the block again.
+
+The first sign-off run of the run 15 database (commit `92d4d6f` is its
+record) also failed `slack` and `routing`, only because rows for the hold,
+shift-output and M4 misses of run 14 still stood with nothing under them;
+they are removed. Its figures are in runs/signoff.csv. Of the own checks,
+`check_clocks` fails (port-register spread, below), and the four-state
+reset check failed to compile on the tag model's new fault injection; it
+is mended and passes.
+
+Fixed in run 15 against run 14: the M4 markers at the tag stacks (0 router
+markers), the shift-mode reset outputs (case analysis on rst_n), the slew
+of the clock-gate copies' scan enable (459 to 492 pins, now 4), hold at FF
+(-7.2 ps, now +1.2 ps), and setup with SLVT at 15.7% of cells (+1.7 ps).
 
 Open:
-- Run 15's ECO route, final views, `make views` and the full sign-off of
-  rev A; the committed views come from run 14 and a rev B trial, so the
-  `rebuilt` check fails until they are renewed.
-- Port-register spread: three attempts (run 14's slow-corner buffers, run
-  15a two-corner balance, run 15b interface groups) leave the worst offset
-  near 45 ps against 30 ps at the tree stage; the cause is wire-dominated
+- The 4 slew pins. The placement stage and the ECO stage need a fix each
+  (a tie cell beside each load; SLVT swaps of a failing net's driver on
+  the new wires), which needs a new run.
+- Port-register spread (`check_clocks`): 35.4 ps slow and 46.3 ps fast
+  against 30 ps after three attempts; the cause is the wire-dominated
   trunks to the north-east refill registers (runs/closure.rst, 2.5).
+- The ECO stage routes every signal wire again along the kept guides: the
+  route of the touched nets alone stopped with DRT-1231 on untouched scan
+  pins (runs/closure.rst, 2.4).
 - Rev B: the ECO scripts, its sign-off configuration and views exist
-  (eco/, signoff/talus_revb.toml); no routed rev B database and no rev B
-  sign-off yet. The rev B budgets do not bind in `signoff` (tool row in
-  signoff/pending); `check_targets` holds them in its place.
+  (eco/, signoff/talus_revb.toml), but rev B has not been run on run 15's
+  database, so there is no rev B database or verdict. The rev B budgets do
+  not bind in `signoff` (tool row in signoff/pending); `check_targets`
+  holds them in its place. views/revb is still the unrouted trial of run 14.
+- A clean-checkout `make signoff` of both revisions has not been run.
 - RTL fault found by the bench below about 267 MHz core clock (invalidate
   handshake after a fabric reset), listed in signoff/pending.
 - Mutant 21 (`talus_line_scan.sv:19`, a count bit that is always 0)
   survives and cannot be told apart by any test.
-- The bench: coverage 440 of 440 lines and 223 of 223 branches, mutants 29
-  of 30, two Verilator builds now give equal counts (553 bundles).
 
 ## Targets
 
-The table gives each target of the specification and what was measured.
+The table gives each target of the specification and what was measured on
+rev A. Run 15 figures are from its sign-off run on commit `92d4d6f`
+(database of commit `68c24a2`) unless the row says otherwise. Rev B has
+no measured figures yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | setup +3.9 ps extracted after the ECO (own extraction, slow); sign-off setup passes in both modes but for the shift-mode reset outputs | run 14, sign-off run D |
-| Hold | no violation | -7.2 ps at the fast corner, 12 endpoints (data macro inputs) | sign-off run D |
-| Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | `test=workload`, signoff bench |
-| Redirect to first bundle | at most 6 cycles | 6 | `test=workload`, signoff bench |
-| Cells | about 49,000 (ceiling 98,000) | 51,218 after synthesis, 63,843 in the final database | runs 12 and 14 |
-| Starting utilization | 48% | 47.9% | run 14, `check_targets` |
-| Aspect | 1.6:1, taller than wide | 330.480 / 206.496 = 1.60 | run 14, `check_targets` |
-| SLVT share | at most 35% of cells | 16.1% | run 14, `check_targets` |
-| Coverage | 90% lines and branches | 99.3% lines, 98.2% branches | signoff coverage |
+| Core clock | 850 MHz (1.176 ns) | setup +1.7 ps, both modes and every corner pass | run 15, sign-off |
+| Hold | no violation | +1.2 ps at FF | run 15, sign-off |
+| Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | signoff bench |
+| Redirect to first bundle | at most 6 cycles | 6 | signoff bench |
+| Cells | about 49,000 (ceiling 98,000) | 51,194 after synthesis, 63,279 placed cells without fill and taps | run 15, `check_targets` |
+| Starting utilization | 48% | 47.9% | run 15, `check_targets` |
+| Aspect | 1.6:1, taller than wide | 1.600 | run 15, `check_targets` |
+| SLVT share | at most 35% of cells | 15.7% | run 15, `check_targets` |
+| Coverage | 90% lines and branches | 440 of 440 lines, 223 of 223 branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
-| Port-register spread | 30 ps of the mean | 32.8 ps slow, 43.7 ps fast (`check_clocks`); the sign-off's clocks check passes | run 14 |
-| Clock insertion | about 300 ps | 424.5 ps slow, 272.4 ps fast (`check_clocks`) | run 14 |
-| Slew | Liberty and SDC limits | 459 to 492 pins over 0.32 ns, on the scan-enable net of the clock-gate copies | sign-off run D |
-| Global-route overflow | none | 0 on M2 to M7 | run 14 |
-| Static IR drop | 3% per rail | passes | sign-off run D |
-| DRC, LVS | no error | DRC passes (the kit's deck); the kit has no LVS deck, and the sign-off's metal trace passes; 4 router spacing markers | sign-off run D |
+| Port-register spread | 30 ps of the mean | 35.4 ps slow, 46.3 ps fast (`check_clocks`); the sign-off's clocks check passes | run 15 |
+| Clock insertion | about 440 ps (plan, corrected) | 406.2 ps slow, 262.3 ps fast mean (`check_clocks`) | run 15 |
+| Slew | Liberty and SDC limits | 4 pins over 0.32 ns at SS, 2 at TT and FF | run 15, sign-off |
+| Global-route overflow | none | 0 | run 15 |
+| Router markers | none | 0 | run 15 |
+| Static IR drop | 3% per rail | passes | run 15, sign-off |
+| DRC, LVS | no error | DRC passes (the kit's deck); the kit has no LVS deck, and the sign-off's metal trace passes | run 15, sign-off |
+| Power | no limit given; for IR drop 3.0 mW per 64x256 and 0.3 mW per 64x21 macro | 145.0 mW (sign-off figure, TT) | run 15, sign-off |
 
 ## Tools
 
@@ -117,11 +131,13 @@ steps. On a clean clone of commit `a2b4dff`, with an empty HOME, it printed
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `FLOW_THREADS` (8) is fixed so that runs repeat exactly. On this
-15-core, 48 GB machine synthesis to GDS takes about 3 h 15 min, of which
-detailed routing is 2 h 15 min at a peak of 35.5 GB (run 14). The router and
+15-core, 48 GB machine synthesis to GDS takes about 4 h (run 15): detailed
+routing 1 h 16 min at 12 threads (peak 34.7 GB) and the ECO stage, which
+routes the block again, 1 h 50 min (peak 38.5 GB). The full `signoff run`
+takes about 35 min at `-j 6`. The router and
 the sign-off run need the machine to themselves: the sign-off's `rtl` check
-runs two Yosys processes of about 17 GB each, and at `-j 8` beside its other
-checks it was killed for memory; run D used `-j 6`.
+runs two Yosys processes of about 17 GB each; at `-j 8`, or at `-j 6` with
+another sign-off run beside it, it was killed for memory.
 
 ## Layout
 
