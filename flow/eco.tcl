@@ -187,6 +187,70 @@ proc hold_swaps {label} {
 set hold_swapped [hold_swaps "hold"]
 
 # ----------------------------------------------------------------------
+# Threshold swaps on the drivers of slew and capacitance misses
+# ----------------------------------------------------------------------
+
+# After the block is routed again, a few pins can end just over the slew
+# limit that repair_design met on the earlier wires (run 15: 320.5 and
+# 322.8 ps on a scan-enable net, against 320). The driver of each such pin
+# goes to the SLVT flavour, which drives harder on the same outline and
+# pins. The scan case analysis is lifted, as for repair_design, because
+# sign-off judges the scan nets in every mode. A swap that takes setup or
+# hold below zero, or lower where it was already below, is undone. Ties
+# are left out: an SLVT tie left run 15's tie-low net at 358 ps, and the
+# placement stage gives each tie load a tie cell of its own.
+proc electrical_swaps {label} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    with_output_to_variable report {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set drivers [dict create]
+    foreach line [split $report \n] {
+        set line [string trim $line]
+        if {![string match "*(VIOLATED)" $line]} continue
+        if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$} $line -> name]} {
+            error "electrical_swaps: cannot read '$line'"
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
+        foreach d $driver {
+            set inst [get_cells -of_objects $d]
+            set cell [get_name [get_lib_cells -of_objects $inst]]
+            if {[string match TIE* $cell]} continue
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> base flavour]} continue
+            if {![llength [get_lib_cells -quiet */${base}SL]]} continue
+            dict set drivers [get_full_name $inst] [list $cell ${base}SL]
+        }
+    }
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+    set kept 0
+    dict for {name cells} $drivers {
+        lassign $cells cell faster
+        set setup_before [sta::worst_slack_cmd max]
+        set hold_before  [sta::worst_slack_cmd min]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+        if {[sta::worst_slack_cmd max] < min(0, $setup_before)
+            || [sta::worst_slack_cmd min] < min(0, $hold_before)} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+        } else {
+            incr kept
+        }
+    }
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set left [electrical_violations]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    puts [format "ECO %s: %d drivers tried, %d kept, %d slew and capacitance misses left" \
+              $label [dict size $drivers] $kept $left]
+    return $kept
+}
+
+# ----------------------------------------------------------------------
 # Hold buffers, resizing and electrical repair
 # ----------------------------------------------------------------------
 
@@ -295,7 +359,8 @@ if {$added || $removed || $resized} {
     summary $report "after the ECO route, extracted, before the swaps on the new wires"
     set routed_swapped [setup_swaps "routed setup"]
     set routed_hold    [hold_swaps "routed hold"]
-    incr swapped      $routed_swapped
+    set routed_slew    [electrical_swaps "routed electrical"]
+    incr swapped      [expr {$routed_swapped + $routed_slew}]
     incr hold_swapped $routed_hold
     write_db $build_dir/9_eco.odb
     file delete $build_dir/9_eco_routed.odb

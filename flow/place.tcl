@@ -75,6 +75,18 @@ foreach inst [$block getInsts] {
     }
 }
 puts "stray logic: $strays gates moved back to their neighbours"
+
+# Ties
+# Synthesis maps each constant to a single tie cell (hilomap -singleton),
+# so one TIELO drove 34 pins across the block in run 15, at 358 ps against
+# the 0.32 ns slew limit. Each load gets a tie cell of its own beside it.
+foreach tie_port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set lib_port [get_lib_pins -quiet */$tie_port]
+    if {![llength $lib_port]} {
+        error "tie port $tie_port is not in the libraries"
+    }
+    repair_tie_fanout -separation 0.5 [lindex $lib_port 0]
+}
 detailed_placement
 
 # ----------------------------------------------------------------------

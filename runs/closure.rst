@@ -197,5 +197,12 @@ Four pins stay over the 0.32 ns slew limit in the final stage's report:
   of 19 pins driven by a repair buffer (``wire21697``, BUFx4f, LVT). The
   ECO's ``repair_design`` judged the wires before the block was routed
   again. Tried on the final database, an SLVT swap of that buffer takes
-  both pins under the limit with setup and hold unchanged; the ECO stage
-  does not yet make such swaps.
+  both pins under the limit with setup and hold unchanged. The ECO stage
+  now makes such swaps on the new wires (``electrical_swaps``); run on run
+  15's final database it swapped that one driver and left the two tie pins.
+
+The placement stage now runs ``repair_tie_fanout`` after global placement.
+Run to the stitch stage on run 15's scan database, it added 50 tie-low and
+3 tie-high cells, the scan chains stitched as before, and the placement
+setup slack stayed at +10.2 ps. Neither fix has been through a routed run
+or a sign-off.

@@ -48,9 +48,14 @@ of the clock-gate copies' scan enable (459 to 492 pins, now 4), hold at FF
 (-7.2 ps, now +1.2 ps), and setup with SLVT at 15.7% of cells (+1.7 ps).
 
 Open:
-- The 4 slew pins. The placement stage and the ECO stage need a fix each
-  (a tie cell beside each load; SLVT swaps of a failing net's driver on
-  the new wires), which needs a new run.
+- The 4 slew pins. The flow now has a fix for each, not yet run to a
+  sign-off: the placement stage gives each tie load a tie cell of its own
+  (run to the stitch stage on run 15's scan database: 50 tie-low and 3
+  tie-high cells added, placement setup slack unchanged at +10.2 ps), and
+  the ECO stage swaps the driver of a pin over the slew limit to SLVT on
+  the new wires (on run 15's final database it took the two scan-enable
+  pins under the limit, setup and hold unchanged). The figures above come
+  from the flow before these fixes, which need a new run from placement.
 - Port-register spread (`check_clocks`): 35.4 ps slow and 46.3 ps fast
   against 30 ps after three attempts; the cause is the wire-dominated
   trunks to the north-east refill registers (runs/closure.rst, 2.5).
