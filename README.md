@@ -119,8 +119,8 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `a2b4dff`, with an empty HOME, it printed
-"4 passed, 0 failed" after 19 minutes on this 15-core machine.
+steps. On a clean clone of commit `10e0bd0`, with an empty HOME, it printed
+"4 passed, 0 failed" after 15 minutes on this 15-core machine.
 
 ## Build
 
