@@ -65,8 +65,9 @@ Open:
 - Rev B: the ECO scripts, its sign-off configuration and views exist
   (eco/, signoff/talus_revb.toml), but rev B has not been run on run 15's
   database, so there is no rev B database or verdict. The rev B budgets do
-  not bind in `signoff` (tool row in signoff/pending); `check_targets`
-  holds them in its place. views/revb is still the unrouted trial of run 14.
+  not bind in `signoff` (tool row in signoff/pending, tried again with
+  signoff 1.6d: ahead of the limits, after them and in the configuration
+  itself, none binds); `check_targets` holds them in its place. views/revb is still the unrouted trial of run 14.
 - A clean-checkout `make signoff` of both revisions has not been run.
 - RTL fault found by the bench below about 267 MHz core clock (invalidate
   handshake after a fabric reset), listed in signoff/pending.
