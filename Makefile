@@ -47,7 +47,8 @@ CTS_IN       = flow/cts.tcl $(COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb
 ROUTE_IN     = flow/route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/7_cts.odb
 DETAIL_IN    = flow/detail.tcl $(COMMON) $(BUILD)/8_global.odb
 ECO_IN       = flow/eco.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
-FINAL_IN     = flow/final.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
+ECO_SLEW_IN  = flow/eco_slew.tcl flow/eco_route.tcl flow/eco_probe.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
+FINAL_IN     = flow/final.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_slew.odb
 
 # Content stamps. A stage reruns when the content of its inputs changes,
 # never on dates alone. The recipe rewrites a stamp only when the hash of
@@ -92,7 +93,10 @@ $(STAMPS)/detail.sha: FORCE | $(BUILD)/8_global.odb
 $(STAMPS)/eco.sha: FORCE | $(BUILD)/8_route.odb
 	$(call content_stamp,$(ECO_IN), ROUTE_THREADS=$(ROUTE_THREADS))
 
-$(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco.odb
+$(STAMPS)/eco_slew.sha: FORCE | $(BUILD)/9_eco.odb
+	$(call content_stamp,$(ECO_SLEW_IN), ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco_slew.odb
 	$(call content_stamp,$(FINAL_IN))
 
 # ----------------------------------------------------------------------
@@ -109,6 +113,7 @@ $(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco.odb
 #   route        global route and repair   build/talus/8_global.odb
 #   detail       detailed route            build/talus/8_route.odb
 #   eco          repair on extracted wires build/talus/9_eco.odb
+#   eco-slew     slew repair, new wires    build/talus/9_eco_slew.odb
 #   final        fill, views and stream    build/talus/final.odb, final.def, final.v
 #   gds          the streamed layout       build/talus/final.gds
 #   floorplan-picture  macros and cells by unit  runs/floorplan.png
@@ -132,6 +137,7 @@ cts:       $(BUILD)/7_cts.odb
 route:     $(BUILD)/8_global.odb
 detail:    $(BUILD)/8_route.odb
 eco:       $(BUILD)/9_eco.odb
+eco-slew:  $(BUILD)/9_eco_slew.odb
 final:     $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 flow-ci:   place
@@ -160,7 +166,7 @@ $(BUILD)/6_stitch.odb: $(STAMPS)/stitch.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/6_stitch.log
 
-.PHONY: cts route detail eco final gds
+.PHONY: cts route detail eco eco-slew final gds
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 	@mkdir -p $(LOGS)
@@ -177,6 +183,10 @@ $(BUILD)/8_route.odb: $(STAMPS)/detail.sha
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+
+$(BUILD)/9_eco_slew.odb: $(STAMPS)/eco_slew.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/9_eco_slew.log
 
 # One run writes the database, DEF, netlist, GDS and the layout picture
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(STAMPS)/final.sha

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------
+# eco_slew.tcl   Electrical repair on the ECO's new wires (ECO round 2)
+# ----------------------------------------------------------------------
+
+# The ECO stage repairs slew and capacitance on the wires of the detailed
+# route stage and then routes every signal wire again, so a long net can
+# end over the limit on its new wires. Threshold swaps cannot mend a driver
+# that is already the largest SLVT buffer: on run 16 a BUFx16f (SLVT) at
+# y = 121.5 um drove the scan-enable pins of 9 clock-gate copies up to
+# 165 um north of it, and the 3 farthest SE pins read 347 to 352 ps at SS
+# against 320 ps. This round extracts the ECO's database, runs
+# repair_design on the extracted wires with the scan case lifted (sign-off
+# judges the scan nets in every mode), places the new buffers with every
+# other cell locked, and routes the touched nets alone, probing for
+# DRT-1231 in sessions of their own first (flow/eco_probe.tcl).
+
+source flow/common.tcl
+source flow/eco_route.tcl
+source flow/eco_probe.tcl
+
+set ::clock_tree_built 1
+
+set rules       $platform_dir/rcx_patterns.rules
+set input       $build_dir/9_eco.odb
+set output      $build_dir/9_eco_slew.odb
+set before_spef $build_dir/9_eco_slew_before.spef
+set after_spef  $build_dir/9_eco_slew_after.spef
+
+# Extraction in a session of its own, since it drops the router's patches
+proc extract {odb spef} {
+    exec openroad -exit -no_init -no_splash << "
+        read_db $odb
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::rules
+        write_spef $spef
+    " >@ stdout 2>@ stderr
+}
+
+# Slew and capacitance misses in every mode: the scan case is lifted for
+# the count. The fanout count is left out, because
+# sta::max_fanout_violation_count stops this OpenROAD with a segmentation
+# fault.
+proc electrical_violations {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    return $count
+}
+
+set report [open $reports_dir/9_eco_slew_summary.txt w]
+proc summary {report title} {
+    puts $report $title
+    puts $report [format "  %-30s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts $report [format "  %-30s %10.1f ps" "worst hold slack"  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $report [format "  %-30s %10d" "slew and capacitance misses" [electrical_violations]]
+    flush $report
+}
+
+extract $input $before_spef
+load_design $input flow/talus_func.sdc
+foreach corner {slow fast} {
+    read_spef -corner $corner $before_spef
+}
+summary $report "ECO database, extracted"
+
+if {[electrical_violations] == 0} {
+    file copy -force $input $output
+    file mtime $output [clock seconds]
+    puts $report "no slew or capacitance miss: the ECO database is copied unchanged"
+    close $report
+    puts [exec cat $reports_dir/9_eco_slew_summary.txt]
+    return
+}
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
+with_output_to_variable misses { report_check_types -max_slew -max_capacitance -violators }
+puts $report $misses
+
+# The margins are those of the ECO stage
+eco_begin
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# New and resized cells move; every other cell is locked
+set changed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $eco_route::placement $name]
+        || [lindex [dict get $eco_route::placement $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+    }
+}
+puts $report "cells added or resized: [llength $changed]"
+eco_legalize $changed
+
+set markers_before [eco_route::marker_count $reports_dir/9_eco_drc.rpt]
+set markers_after  [eco_reroute {} $reports_dir/9_eco_slew_drc.rpt touched]
+puts $report "router markers: $markers_before before, $markers_after after"
+if {$markers_after > $markers_before} {
+    write_db $build_dir/9_eco_slew_failed.odb
+    close $report
+    error "the touched-net route left $markers_after router markers against $markers_before"
+}
+
+write_db $output
+extract $output $after_spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $after_spef
+}
+summary $report "after the round, extracted"
+close $report
+puts [exec cat $reports_dir/9_eco_slew_summary.txt]
