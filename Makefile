@@ -11,6 +11,9 @@ export FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_THREADS ?= 8
 export ROUTE_THREADS ?= 12
 
+# Wires that ECO round 2 (flow/eco_slew.tcl) routes again: all or touched
+export ECO_SLEW_SCOPE ?= all
+
 # Empty keeps the RTL's default fetch queue depth, 2 or 3 overrides it
 export FQ_DEPTH     ?=
 
@@ -94,7 +97,7 @@ $(STAMPS)/eco.sha: FORCE | $(BUILD)/8_route.odb
 	$(call content_stamp,$(ECO_IN), ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(STAMPS)/eco_slew.sha: FORCE | $(BUILD)/9_eco.odb
-	$(call content_stamp,$(ECO_SLEW_IN), ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call content_stamp,$(ECO_SLEW_IN), ROUTE_THREADS=$(ROUTE_THREADS) ECO_SLEW_SCOPE=$(ECO_SLEW_SCOPE))
 
 $(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco_slew.odb
 	$(call content_stamp,$(FINAL_IN))
@@ -219,9 +222,9 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off outside CI. The project's checks run even when signoff
-# fails, so that one run lists every miss. Six cores: at eight, the rtl
-# check's two Yosys processes were killed for memory beside the others on
-# a 48 GB machine.
+# fails, so that one run lists every miss. Few cores (SIGNOFF_JOBS): at
+# eight, and on run 16 at six, the rtl check's Yosys processes were killed
+# for memory beside the others on a 48 GB machine.
 .PHONY: signoff
 
 # Rev A is signed off first, then the rev B ECO is run on its database and
@@ -229,6 +232,10 @@ ci:
 # to both signoff runs, such as --record to rewrite runs/signoff.csv from a
 # closing run.
 SIGNOFF_FLAGS ?=
+
+# Cores of a full sign-off run. On run 16, at 6, the kernel killed a Yosys
+# process of the rtl check (16.5 GB) and then signoff itself (19.2 GB).
+SIGNOFF_JOBS ?= 3
 .PHONY: signoff-reva
 
 signoff:
@@ -238,7 +245,7 @@ signoff:
 	exit $$status
 
 signoff-reva: gds views
-	status=0; signoff run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=$$?; echo $$status > $(BUILD)/signoff.status
+	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=$$?; echo $$status > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks
 	@exit $$(cat $(BUILD)/signoff.status)
 

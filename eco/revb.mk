@@ -45,7 +45,7 @@ $(REVB)/final.odb $(REVB)/final.gds &: $(REVB_STAMPS)/final.sha
 # As for rev A, the own check runs even when signoff fails, so that one run
 # lists every miss
 signoff-revb: revb views-revb
-	status=0; signoff run signoff/$(DESIGN)_revb.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb || status=$$?; echo $$status > $(REVB)/signoff.status
+	status=0; signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb || status=$$?; echo $$status > $(REVB)/signoff.status
 	$(MAKE) --no-print-directory own-checks-revb
 	@exit $$(cat $(REVB)/signoff.status)
 

@@ -11,12 +11,26 @@
 # against 320 ps. This round extracts the ECO's database, runs
 # repair_design on the extracted wires with the scan case lifted (sign-off
 # judges the scan nets in every mode), places the new buffers with every
-# other cell locked, and routes the touched nets alone, probing for
-# DRT-1231 in sessions of their own first (flow/eco_probe.tcl).
+# other cell locked, and routes again.
+#
+# ECO_SLEW_SCOPE sets what is routed again: "all" (the default) takes up
+# every signal wire and routes the block again along the kept guides, as
+# the ECO stage does; "touched" routes the touched nets alone, after
+# probing for DRT-1231 in sessions of their own (flow/eco_probe.tcl). On
+# run 16 the first probe, in a session of its own from the database that
+# the ECO stage had routed clean, stopped in the router's first pass on
+# the SE pin of a flop about 190 um from every cell that the round had
+# added or moved (u_line_queue.g_entry[0].data[453]_reg/SE), 18 minutes
+# in, so a fresh session alone does not give the old wires their access
+# points back, and "touched" is not the default.
 
 source flow/common.tcl
 source flow/eco_route.tcl
-source flow/eco_probe.tcl
+
+set scope [expr {[info exists ::env(ECO_SLEW_SCOPE)] ? $::env(ECO_SLEW_SCOPE) : "all"}]
+if {$scope eq "touched"} {
+    source flow/eco_probe.tcl
+}
 
 set ::clock_tree_built 1
 
@@ -94,7 +108,7 @@ puts $report "cells added or resized: [llength $changed]"
 eco_legalize $changed
 
 set markers_before [eco_route::marker_count $reports_dir/9_eco_drc.rpt]
-set markers_after  [eco_reroute {} $reports_dir/9_eco_slew_drc.rpt touched]
+set markers_after  [eco_reroute {} $reports_dir/9_eco_slew_drc.rpt $scope]
 puts $report "router markers: $markers_before before, $markers_after after"
 if {$markers_after > $markers_before} {
     write_db $build_dir/9_eco_slew_failed.odb

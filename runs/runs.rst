@@ -61,4 +61,13 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 15   68c24a2     ECO and      +1.7     0        +1.2      \-        0      \-          closure.rst (169 cells
                  final                                                                 added, every wire routed
                                                                                        again; 4 slew pins)
+16   cfdb4e1     placement    +10.2    0        \-        0         \-     \-          run16.rst (from an empty
+                                                                                       build; 53 tie cells added)
+16   cfdb4e1     clock tree   -28.1    -169     +2.6      \-        \-     \-          run16.rst
+16   cfdb4e1     global       +5.6     0        +4.8      0         \-     \-          run16.rst (after repair;
+                 route                                                                 -143.0 before)
+16   cfdb4e1     ECO and      +1.0     0        +1.4      \-        0      \-          run16.rst (206 cells added,
+                 final                                                                 every wire routed again;
+                                                                                       3 slew pins; sign-off
+                                                                                       killed for memory)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

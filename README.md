@@ -23,51 +23,48 @@ runs/layout.png.*
 
 Release 1.0 is **not reached**, and neither revision is signed off.
 
-Rev A: run 15 (flow of commit `68c24a2` from the ECO stage on, `ad9590e`
-before it; record in runs/closure.rst) went to GDS and through the full
-`signoff run`. Every sign-off check passes but `electrical`, which is open
-on 4 slew pins (listed in signoff/pending):
-- `_83248_/A` and `_83249_/A`, 349 to 358 ps against 320 ps at every corner:
-  one tie-low cell drives 34 pins across the block, because synthesis maps
-  each constant to a single tie cell and no stage splits its fanout.
-- Two scan-enable pins of clock-gate copies at SS only (322.8 and 320.5 ps
-  in the final stage's report), whose repair buffer met the limit on the
-  wires before the ECO routed the block again.
+Rev A: run 16 (record in runs/run16.rst) ran the flow of commit `cfdb4e1`
+by `make final` from an empty build folder, synthesis included. It has
+0 router markers, setup +1.0 ps and hold +1.4 ps on the final stage's
+extraction, and SLVT at 15.8% of 63,128 cells. The tie-low net that run
+15 left over the slew limit is gone (the placement stage now gives each
+tie load a tie cell of its own). Three scan-enable pins of clock-gate
+copies remain over the 0.32 ns slew limit (347 to 352 ps, all corners,
+both modes): a BUFx16f repair buffer, already swapped to SLVT, drives
+nine of them up to 165 um away after the ECO stage routed the block
+again.
 
-The first sign-off run of the run 15 database (commit `92d4d6f` is its
-record) also failed `slack` and `routing`, only because rows for the hold,
-shift-output and M4 misses of run 14 still stood with nothing under them;
-they are removed. Its figures are in runs/signoff.csv. Of the own checks,
-`check_clocks` fails (port-register spread, below), and the four-state
-reset check failed to compile on the tag model's new fault injection; it
-is mended and passes.
+The sign-off of the run 16 database (commit `bb4850c`) was killed for
+memory 19 minutes in and gave no verdict: the kernel killed a Yosys
+process of the `rtl` check and then `signoff` itself (19.2 GB), with
+nothing else running. The checks that had ended passed (slack 39 of 39
+items, lvs, equiv, crossings, grid and the rest) but `electrical`, open on
+the three pins, and `rebuilt`, since views/reva still held run 15's
+models.
 
-Fixed in run 15 against run 14: the M4 markers at the tag stacks (0 router
-markers), the shift-mode reset outputs (case analysis on rst_n), the slew
-of the clock-gate copies' scan enable (459 to 492 pins, now 4), hold at FF
-(-7.2 ps, now +1.2 ps), and setup with SLVT at 15.7% of cells (+1.7 ps).
+In progress with the flow as committed here: ECO round 2 (`flow/eco_slew.tcl`), which
+repairs those nets on the extracted wires (3 buffers) and routes the block
+again, then the final stage, the views and the sign-off at fewer cores.
+Until that lands, the figures of the target table below are run 15's
+sign-off figures where they say so.
 
 Open:
-- The 4 slew pins. The flow now has a fix for each, not yet run to a
-  sign-off: the placement stage gives each tie load a tie cell of its own
-  (run to the stitch stage on run 15's scan database: 50 tie-low and 3
-  tie-high cells added, placement setup slack unchanged at +10.2 ps), and
-  the ECO stage swaps the driver of a pin over the slew limit to SLVT on
-  the new wires (on run 15's final database it took the two scan-enable
-  pins under the limit, setup and hold unchanged). The figures above come
-  from the flow before these fixes, which need a new run from placement.
-- Port-register spread (`check_clocks`): 35.4 ps slow and 46.3 ps fast
-  against 30 ps after three attempts; the cause is the wire-dominated
-  trunks to the north-east refill registers (runs/closure.rst, 2.5).
-- The ECO stage routes every signal wire again along the kept guides: the
+- The three slew pins, until round 2 is signed off.
+- Port-register spread (`check_clocks`): 40.0 ps slow and 32.9 ps fast in
+  run 16 (35.4 and 46.3 ps in run 15) against 30 ps after three attempts;
+  the cause is the wire-dominated trunks to the north-east refill
+  registers (runs/closure.rst, 2.5).
+- The ECO stages route every signal wire again along the kept guides. The
   route of the touched nets alone stopped with DRT-1231 on untouched scan
-  pins (runs/closure.rst, 2.4).
+  pins in run 15, and in run 16 also in a session of its own from a clean
+  database, on a flop far from every change (runs/run16.rst, 5).
 - Rev B: the ECO scripts, its sign-off configuration and views exist
-  (eco/, signoff/talus_revb.toml), but rev B has not been run on run 15's
-  database, so there is no rev B database or verdict. The rev B budgets do
-  not bind in `signoff` (tool row in signoff/pending, tried again with
-  signoff 1.6d: ahead of the limits, after them and in the configuration
-  itself, none binds); `check_targets` holds them in its place. views/revb is still the unrouted trial of run 14.
+  (eco/, signoff/talus_revb.toml), but rev B has not been run on a
+  closing rev A database, so there is no rev B database or verdict. The
+  rev B budgets do not bind in `signoff` (tool row in signoff/pending,
+  tried again with signoff 1.6d: ahead of the limits, after them and in
+  the configuration itself, none binds); `check_targets` holds them in its
+  place. views/revb is still the unrouted trial of run 14.
 - A clean-checkout `make signoff` of both revisions has not been run.
 - RTL fault found by the bench below about 267 MHz core clock (invalidate
   handshake after a fabric reset), listed in signoff/pending.
@@ -137,13 +134,15 @@ steps. On a clean clone of commit `10e0bd0`, with an empty HOME, it printed
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `FLOW_THREADS` (8) is fixed so that runs repeat exactly. On this
-15-core, 48 GB machine synthesis to GDS takes about 4 h (run 15): detailed
-routing 1 h 16 min at 12 threads (peak 34.7 GB) and the ECO stage, which
-routes the block again, 1 h 50 min (peak 38.5 GB). The full `signoff run`
-takes about 35 min at `-j 6`. The router and
-the sign-off run need the machine to themselves: the sign-off's `rtl` check
-runs two Yosys processes of about 17 GB each; at `-j 8`, or at `-j 6` with
-another sign-off run beside it, it was killed for memory.
+15-core, 48 GB machine synthesis to GDS took 3 h 15 min in run 16, from an
+empty build folder: detailed routing 1 h 19 min at 12 threads (peak
+35.1 GB) and the ECO stage, which routes the block again, 1 h 26 min
+(peak 38.0 GB); ECO round 2 routes it once more. The full `signoff run`
+took about 35 min at `-j 6` on run 15. On run 16 it was killed for memory
+at `-j 6` with the machine to itself: the `rtl` check runs two Yosys
+processes of about 17 GB each, and `signoff` itself had grown to 19 GB.
+`make signoff` now runs it at `SIGNOFF_JOBS` (3) cores. The router and the
+sign-off run need the machine to themselves.
 
 ## Layout
 
