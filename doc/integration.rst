@@ -202,8 +202,8 @@ those of the flow, and the functional one already holds the rev B budgets of
 the west pins, which also meet rev A's. The LEF abstracts and the Liberty
 models are kept in ``views/reva`` and ``views/revb`` of the repository, and
 the sign-off holds them equal to the rebuilt ones. The rev A views are
-those of run 15. The rev B views in ``views/revb`` still come from a trial
-of the ECO on run 14 that was not routed, and no rev B database of run 15
+those of run 16 (after ECO round 2). The rev B views in ``views/revb`` still come from a trial
+of the ECO on run 14 that was not routed, and no rev B database of run 15 or 16
 has been built yet, so rev B's ``rebuilt`` check is expected to fail until
 they are renewed.
 
@@ -265,16 +265,18 @@ the grid, and its drop is measured by its own sign-off.
 The Liberty models carry the clock tree of the block in the arcs from
 ``clk`` and ``hclk``. The rev B ECO keeps the tree, so both revisions carry
 the same latency. The following table gives the insertion of ``clk`` in the
-rev A models of run 15, as the models state it (rising edge) and as the mean
-arrival at the registers.
+rev A models of run 16 (after ECO round 2), as the mean arrival at the
+registers that the views stage reports in each corner's session. The
+shortest and longest paths of run 15's table are not repeated here, since
+the views stage of run 16 reports the mean alone.
 
-======  ====================  ====================  ====================
-Corner  Shortest path (ps)    Longest path (ps)     Mean arrival (ps)
-======  ====================  ====================  ====================
-SS      301.9                 458.2                 377.8
-TT      243.1                 366.9                 297.1
-FF      210.3                 316.1                 252.2
-======  ====================  ====================  ====================
+======  ====================
+Corner  Mean arrival (ps)
+======  ====================
+SS      392.6
+TT      305.8
+FF      256.7
+======  ====================
 
 The mean arrival of ``hclk`` is 47.9 ps (SS), 37.7 ps (TT) and 32.2 ps (FF).
 The figures leave out the driver of the clock port, which the tile's own

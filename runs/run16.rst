@@ -130,3 +130,26 @@ were stopped in their second try. The probes stay in the flow as the
 setting ``ECO_SLEW_SCOPE=touched``; the default, ``all``, takes up every
 signal wire and routes the block again along the kept guides, as the ECO
 stage does.
+
+The round with ``ECO_SLEW_SCOPE=all`` (commit ``5076916``) found 4 slew
+violations with the scan case lifted, inserted 3 buffers on 4 nets, took
+up the wires of 67,002 nets and routed the block again: 0 markers after
+the 7th iteration, in about 1 h 20 min at 12 threads. The final stage's
+extraction then gave:
+
+==================  ==========  ==========  ==========================================
+Stage               Setup ps    Hold ps     Other
+==================  ==========  ==========  ==========================================
+Round 2, final      +8.3        +0.2        0 router markers; the three SE pins at
+                                            336.0, 335.4 and 332.3 ps at SS (351.5,
+                                            350.9 and 347.5 before)
+==================  ==========  ==========  ==========================================
+
+The round eased the three pins by about 15 ps but left them over the
+limit. ``repair_design`` ran after ``global_route -start_incremental`` and
+warned that it had no estimated parasitics (EST-0027): the nets of the new
+buffers were timed without wires, so it judged the split repaired where the
+extracted wires then read 336 ps. The next attempt is to give the new nets
+estimated parasitics (``estimate_parasitics -placement`` with the route
+stage's wire RC) before the repair judges them, or to split the far loads
+of the net by hand with ``insert_buffer -load_pins`` at their centre.

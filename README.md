@@ -24,33 +24,30 @@ runs/layout.png.*
 Release 1.0 is **not reached**, and neither revision is signed off.
 
 Rev A: run 16 (record in runs/run16.rst) ran the flow of commit `cfdb4e1`
-by `make final` from an empty build folder, synthesis included. It has
-0 router markers, setup +1.0 ps and hold +1.4 ps on the final stage's
-extraction, and SLVT at 15.8% of 63,128 cells. The tie-low net that run
-15 left over the slew limit is gone (the placement stage now gives each
-tie load a tie cell of its own). Three scan-enable pins of clock-gate
-copies remain over the 0.32 ns slew limit (347 to 352 ps, all corners,
-both modes): a BUFx16f repair buffer, already swapped to SLVT, drives
-nine of them up to 165 um away after the ECO stage routed the block
-again.
+by `make final` from an empty build folder, synthesis included, and then
+ECO round 2 of commit `5076916`. The final database has 0 router markers,
+setup +8.3 ps and hold +0.2 ps on the final stage's extraction, and SLVT
+at 15.8% of 63,131 cells. The tie-low net that run 15
+left over the slew limit is gone (the placement stage now gives each tie
+load a tie cell of its own). Three scan-enable pins of clock-gate copies
+remain over the 0.32 ns slew limit, 336.0, 335.4 and 332.3 ps at SS after
+round 2 (351.5 to 347.5 before): a BUFx16f repair buffer, already swapped
+to SLVT, drives nine of them up to 165 um away after the ECO stage routed
+the block again, and round 2's repair judged its new nets without wires.
 
-The sign-off of the run 16 database (commit `bb4850c`) was killed for
-memory 19 minutes in and gave no verdict: the kernel killed a Yosys
-process of the `rtl` check and then `signoff` itself (19.2 GB), with
-nothing else running. The checks that had ended passed (slack 39 of 39
-items, lvs, equiv, crossings, grid and the rest) but `electrical`, open on
-the three pins, and `rebuilt`, since views/reva still held run 15's
-models.
-
-In progress with the flow as committed here: ECO round 2 (`flow/eco_slew.tcl`), which
-repairs those nets on the extracted wires (3 buffers) and routes the block
-again, then the final stage, the views and the sign-off at fewer cores.
-Until that lands, the figures of the target table below are run 15's
-sign-off figures where they say so.
+Two full sign-off runs of run 16 were killed for memory with nothing else
+running: at `-j 6` on the database before round 2, and at `-j 3` on the
+final one (commit `5076916` with views/reva renewed), when `signoff`
+itself held 19 GB beside the `rtl` check's Yosys processes. Neither gave a
+verdict. Before it was killed, the second passed lock, rebuilt, size,
+placement, structure, design, grid, crossings, lvs and equiv. The other
+checks were then run with `--only` (a partial run, no verdict); their
+results are in runs/run16.rst.
 
 Open:
-- The three slew pins, until round 2 is signed off.
-- Port-register spread (`check_clocks`): 40.0 ps slow and 32.9 ps fast in
+- The three slew pins (own row in signoff/pending with cause and the next
+  fix), and no sign-off verdict of run 16 (memory).
+- Port-register spread (`check_clocks`): 40.3 ps slow and 32.7 ps fast in
   run 16 (35.4 and 46.3 ps in run 15) against 30 ps after three attempts;
   the cause is the wire-dominated trunks to the north-east refill
   registers (runs/closure.rst, 2.5).
