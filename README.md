@@ -12,12 +12,11 @@ two copies.
 
 <img src="runs/floorplan.png" width="450" alt="Floorplan of the talus block">
 
-*Final database of run 14, drawn by scripts/floorplan_picture.py: data
-columns c0 to c3 with their tag banks at the channel heads, cells coloured by
-unit (flow buffers grey), ports by pin group. A gate takes the unit of the net
-it drives or of its neighbours. Run 15 keeps this floorplan but for the
-0.54 um gap under each tag stack. The routed picture of run 15 is
-runs/layout.png.*
+*Final database of run 16 (after ECO round 2), drawn by
+scripts/floorplan_picture.py: data columns c0 to c3 with their tag banks at
+the channel heads, cells coloured by unit (flow buffers grey), ports by pin
+group. A gate takes the unit of the net it drives or of its neighbours. The
+routed picture of run 16 is runs/layout.png.*
 
 ## Status
 
