@@ -153,3 +153,31 @@ extracted wires then read 336 ps. The next attempt is to give the new nets
 estimated parasitics (``estimate_parasitics -placement`` with the route
 stage's wire RC) before the repair judges them, or to split the far loads
 of the net by hand with ``insert_buffer -load_pins`` at their centre.
+
+6 Sign-off of the final database
+================================
+
+``make signoff-reva SIGNOFF_FLAGS=--record`` at ``-j 3`` on commit
+``5076916``, with views/reva renewed from the final database, was also
+killed for memory, 10 minutes in: ``signoff`` held 18 GB beside three Yosys
+processes of 11, 7 and 7 GB. Before that it passed lock, rebuilt (4 of 4),
+size, placement, structure, design, grid, crossings, lvs (7 of 7) and
+equiv (6 of 6). The other checks were then run as one partial run
+(``signoff run signoff/talus.toml --only ... -j 3 --record``, so no
+verdict), in which ``signoff`` grew to 26 GB. What it printed by the time
+this record was written, 62 minutes in:
+
+- passed: parasitics, slack (39 of 39 items, setup and hold in both modes
+  at every corner), corners, coverage, bench (16 of 16), rtl (6 of 6),
+  macros (11 of 11) and power (4 of 4);
+- ``electrical``: open, 7 of 13 items, on the three SE pins alone (0.336,
+  0.3354 ns at SS; 0.3336, 0.3331 ns at TT; 0.3348, 0.3343 ns at FF for
+  the two worst);
+- still running then, with no result: routing, drc, ir, clocks, gatesim,
+  mutants, levels, goals, faults and record. The routing check's tiles
+  that had ended printed ``MARKERS 0``.
+
+No sign-off verdict of run 16 exists. The own checks ran on the final
+database: ``scan_shift`` and ``reset_xcheck`` passed, ``check_targets``
+passed (SLVT 15.8% of 63,131 cells), and ``check_clocks`` failed with the
+clk port registers within 40.3 ps (slow) and 32.7 ps (fast) of the mean.

@@ -40,8 +40,11 @@ final one (commit `5076916` with views/reva renewed), when `signoff`
 itself held 19 GB beside the `rtl` check's Yosys processes. Neither gave a
 verdict. Before it was killed, the second passed lock, rebuilt, size,
 placement, structure, design, grid, crossings, lvs and equiv. The other
-checks were then run with `--only` (a partial run, no verdict); their
-results are in runs/run16.rst.
+checks were then run with `--only` (a partial run, no verdict): slack
+(39 of 39), rtl, bench, coverage, macros, power, parasitics and corners
+passed, `electrical` is open on the three pins alone, and routing, drc,
+ir, clocks, gatesim, mutants and the rest had no result when this was
+written (runs/run16.rst, 6).
 
 Open:
 - The three slew pins (own row in signoff/pending with cause and the next
@@ -123,7 +126,7 @@ steps. On a clean clone of commit `10e0bd0`, with an empty HOME, it printed
 | `make sim` | all bench runs on the RTL |
 | `make model` | Murphi models (outside CI) |
 | `make synth` ... `make place` | `build/talus/1_synth.v` to `5_place.odb` |
-| `make stitch cts route detail eco final` | scan chains, clock trees, global and detailed routing, the ECO stage, final views |
+| `make stitch cts route detail eco eco-slew final` | scan chains, clock trees, global and detailed routing, the ECO stage, ECO round 2 (slew on the new wires), final views |
 | `make views`, `make revb` | hand-off views of rev A, the rev B ECO |
 | `make gds` | `build/talus/final.gds` |
 | `make signoff` | every stage to GDS, `signoff run`, and the own checks (`make own-checks`) |
