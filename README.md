@@ -73,27 +73,28 @@ Open:
 ## Targets
 
 The table gives each target of the specification and what was measured on
-rev A. Run 15 figures are from its sign-off run on commit `92d4d6f`
-(database of commit `68c24a2`) unless the row says otherwise. Rev B has
+rev A. Rows that name run 16 come from its final stage, its own checks
+or its partial sign-off (runs/run16.rst); the others are run 15's, from
+its sign-off run on commit `92d4d6f` (database of commit `68c24a2`). Rev B has
 no measured figures yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | setup +1.7 ps, both modes and every corner pass | run 15, sign-off |
-| Hold | no violation | +1.2 ps at FF | run 15, sign-off |
+| Core clock | 850 MHz (1.176 ns) | setup +8.3 ps (final stage); the slack check passes, both modes and every corner | run 16, partial sign-off |
+| Hold | no violation | +0.2 ps at FF (final stage); the slack check passes | run 16, partial sign-off |
 | Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | signoff bench |
 | Redirect to first bundle | at most 6 cycles | 6 | signoff bench |
 | Cells | about 49,000 (ceiling 98,000) | 51,194 after synthesis, 63,279 placed cells without fill and taps | run 15, `check_targets` |
 | Starting utilization | 48% | 47.9% | run 15, `check_targets` |
 | Aspect | 1.6:1, taller than wide | 1.600 | run 15, `check_targets` |
-| SLVT share | at most 35% of cells | 15.7% | run 15, `check_targets` |
+| SLVT share | at most 35% of cells | 15.8% of 63,131 cells | run 16, `check_targets` |
 | Coverage | 90% lines and branches | 440 of 440 lines, 223 of 223 branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
-| Port-register spread | 30 ps of the mean | 35.4 ps slow, 46.3 ps fast (`check_clocks`); the sign-off's clocks check passes | run 15 |
+| Port-register spread | 30 ps of the mean | 40.3 ps slow, 32.7 ps fast (`check_clocks`); the sign-off's clocks check passed on run 15 | run 16 |
 | Clock insertion | about 440 ps (plan, corrected) | 406.2 ps slow, 262.3 ps fast mean (`check_clocks`) | run 15 |
-| Slew | Liberty and SDC limits | 4 pins over 0.32 ns at SS, 2 at TT and FF | run 15, sign-off |
+| Slew | Liberty and SDC limits | 3 pins over 0.32 ns (0.336 ns worst at SS), every corner and mode | run 16, partial sign-off |
 | Global-route overflow | none | 0 | run 15 |
-| Router markers | none | 0 | run 15 |
+| Router markers | none | 0 (final stage) | run 16 |
 | Static IR drop | 3% per rail | passes | run 15, sign-off |
 | DRC, LVS | no error | DRC passes (the kit's deck); the kit has no LVS deck, and the sign-off's metal trace passes | run 15, sign-off |
 | Power | no limit given; for IR drop 3.0 mW per 64x256 and 0.3 mW per 64x21 macro | 145.0 mW (sign-off figure, TT) | run 15, sign-off |
