@@ -170,12 +170,14 @@ this record was written, 62 minutes in:
 - passed: parasitics, slack (39 of 39 items, setup and hold in both modes
   at every corner), corners, coverage, bench (16 of 16), rtl (6 of 6),
   macros (11 of 11), power (4 of 4), clocks (16 of 16), routing (6 of 6)
-  and gatesim (24 of 24);
+  and gatesim (24 of 24), mutants (2 of 2) and drc (3 of 3); levels and
+  faults had nothing to judge; setup +8.3 ps, hold +0.22 ps and power
+  145.0 mW are its figures, which it wrote to runs/signoff.csv (record,
+  12 figures, not compared);
 - ``electrical``: open, 7 of 13 items, on the three SE pins alone (0.336,
   0.3354 ns at SS; 0.3336, 0.3331 ns at TT; 0.3348, 0.3343 ns at FF for
   the two worst);
-- still running then, with no result: drc, ir, mutants, levels, goals,
-  faults and record.
+- still running then, with no result: ir and goals.
 
 No sign-off verdict of run 16 exists. The own checks ran on the final
 database: ``scan_shift`` and ``reset_xcheck`` passed, ``check_targets``

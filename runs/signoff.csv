@@ -11,11 +11,11 @@ talus,core_area_um2,68242.8
 talus,die_area_um2,70581.2
 talus,excepted_endpoints,94
 talus,exceptions,15
-talus,hold_slack_ns,0.001223
+talus,hold_slack_ns,0.00022
 talus,max_delays_ns,1.176
 talus,period_ns,1.176
-talus,power_mw,145.02
-talus,setup_slack_ns,0.001723
+talus,power_mw,144.997
+talus,setup_slack_ns,0.008302
 talus,synth_cells,51194
 talus,timed_endpoints,48496
-talus,wire_length_um,923210
+talus,wire_length_um,923166

@@ -42,9 +42,10 @@ verdict. Before it was killed, the second passed lock, rebuilt, size,
 placement, structure, design, grid, crossings, lvs and equiv. The other
 checks were then run with `--only` (a partial run, no verdict): slack
 (39 of 39), rtl, bench, coverage, macros, power, parasitics and corners
-passed, and so did clocks, routing and gatesim; `electrical` is open on
-the three pins alone, and drc, ir, mutants and the rest had no result
-when this was written (runs/run16.rst, 6).
+passed, and so did clocks, routing, gatesim, mutants and drc (setup
++8.3 ps, hold +0.22 ps, 145.0 mW, recorded in runs/signoff.csv);
+`electrical` is open on the three pins alone, and ir and goals had no
+result when this was written (runs/run16.rst, 6).
 
 Open:
 - The three slew pins (own row in signoff/pending with cause and the next
