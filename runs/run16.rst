@@ -177,7 +177,11 @@ this record was written, 62 minutes in:
 - ``electrical``: open, 7 of 13 items, on the three SE pins alone (0.336,
   0.3354 ns at SS; 0.3336, 0.3331 ns at TT; 0.3348, 0.3343 ns at FF for
   the two worst);
-- still running then, with no result: ir and goals.
+- ir passed (2 of 2, static, at the 152 feed points of each rail);
+- goals: an error, because the die area figure comes from a check that
+  this partial run left out (the first, killed run had passed size and
+  placement); the partial run ended ``SIGNOFF FAIL`` on that error, with
+  electrical open.
 
 No sign-off verdict of run 16 exists. The own checks ran on the final
 database: ``scan_shift`` and ``reset_xcheck`` passed, ``check_targets``

@@ -44,8 +44,9 @@ checks were then run with `--only` (a partial run, no verdict): slack
 (39 of 39), rtl, bench, coverage, macros, power, parasitics and corners
 passed, and so did clocks, routing, gatesim, mutants and drc (setup
 +8.3 ps, hold +0.22 ps, 145.0 mW, recorded in runs/signoff.csv);
-`electrical` is open on the three pins alone, and ir and goals had no
-result when this was written (runs/run16.rst, 6).
+ir passed; `electrical` is open on the three pins alone; goals gave an
+error only because the die area comes from a check that the partial run
+left out (runs/run16.rst, 6).
 
 Open:
 - The three slew pins (own row in signoff/pending with cause and the next
