@@ -119,7 +119,7 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `10e0bd0`, with an empty HOME, it printed
+steps. On a clean clone of commit `9cddc7d`, with an empty HOME, it printed
 "4 passed, 0 failed" after 15 minutes on this 15-core machine.
 
 ## Build
