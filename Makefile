@@ -50,7 +50,7 @@ CTS_IN       = flow/cts.tcl $(COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb
 ROUTE_IN     = flow/route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/7_cts.odb
 DETAIL_IN    = flow/detail.tcl $(COMMON) $(BUILD)/8_global.odb
 ECO_IN       = flow/eco.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
-ECO_SLEW_IN  = flow/eco_slew.tcl flow/eco_route.tcl flow/eco_probe.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
+ECO_SLEW_IN  = flow/eco_slew.tcl flow/eco_split.tcl flow/eco_route.tcl flow/eco_probe.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
 FINAL_IN     = flow/final.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_slew.odb
 
 # Content stamps. A stage reruns when the content of its inputs changes,

@@ -29,6 +29,19 @@ proc eco_probe::threads {} {
     return [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 }
 
+# Pins that a router log names in DRT-1231
+proc eco_probe::access_failures {log} {
+    set pins {}
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+        if {[regexp {DRT-1231\]\s+Pin (\S+) does not have access point} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+
 # Nets of the named instance pins or ports
 proc eco_probe::pin_nets {pins} {
     set block [ord::get_db_block]
@@ -86,7 +99,7 @@ proc eco_probe::probe {drc_report} {
             {puts "ECO probe: routed"}] \n]
         close $file
         set status [catch {exec openroad -exit -no_init -no_splash $script > $log 2>@1}]
-        set pins [eco_route::access_failures $log]
+        set pins [eco_probe::access_failures $log]
         if {!$status && ![llength $pins]
             && ![catch {exec grep -c "^ECO probe: routed" $log}]} {
             puts "ECO: probe $try routed with [llength $taken] untouched nets taken up\

@@ -42,19 +42,6 @@ proc eco_route::marker_count {report} {
     return $count
 }
 
-# Pins that a router log names in DRT-1231 (a pin without access point)
-proc eco_route::access_failures {log} {
-    set pins {}
-    set file [open $log]
-    foreach line [split [read $file] \n] {
-        if {[regexp {DRT-1231\]\s+Pin (\S+) does not have access point} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $file
-    return [lsort -unique $pins]
-}
-
 # In a routed block the detailed router can stop with DRT-1231 (a pin
 # without access point) on a net that the ECO did not touch. The wires of
 # that pin's net are then taken up and the route is started again.
@@ -73,7 +60,14 @@ proc eco_route::detailed {drc_report} {
         if {![catch {tee -file $log $command} message]} {
             break
         }
-        set pins [eco_route::access_failures $log]
+        set pins {}
+        set file [open $log]
+        foreach line [split [read $file] \n] {
+            if {[regexp {DRT-1231\]\s+Pin (\S+) does not have access point} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+        close $file
         if {![llength $pins] || $attempt >= $eco_route::attempts} {
             error "detailed route failed on attempt $attempt: $message"
         }

@@ -8,10 +8,19 @@
 # that is already the largest SLVT buffer: on run 16 a BUFx16f (SLVT) at
 # y = 121.5 um drove the scan-enable pins of 9 clock-gate copies up to
 # 165 um north of it, and the 3 farthest SE pins read 347 to 352 ps at SS
-# against 320 ps. This round extracts the ECO's database, runs
-# repair_design on the extracted wires with the scan case lifted (sign-off
-# judges the scan nets in every mode), places the new buffers with every
-# other cell locked, and routes again.
+# against 320 ps. This round extracts the ECO's database, lists the slew
+# and capacitance misses on the extracted wires with the scan case lifted
+# (sign-off judges the scan nets in every mode), cuts each missing net
+# half way with a buffer that takes its far loads (flow/eco_split.tcl),
+# places the new buffers with every other cell locked, and routes again.
+#
+# Run 16 ran repair_design here instead. It inserted 3 buffers in 4 nets
+# and left the three pins at 336/335/332 ps: after the incremental global
+# route had started it timed the nets it made without wires (EST-0027),
+# so it could not see where the routed wire had to be cut. On the same
+# extracted database the cut predicts 83 ps at the new buffer's input and
+# 62 ps at the far pins with placement wire estimates, which read the
+# uncut net at 215 ps where extraction reads 352 ps.
 #
 # ECO_SLEW_SCOPE sets what is routed again: "all" (the default) takes up
 # every signal wire and routes the block again along the kept guides, as
@@ -26,6 +35,7 @@
 
 source flow/common.tcl
 source flow/eco_route.tcl
+source flow/eco_split.tcl
 
 set scope [expr {[info exists ::env(ECO_SLEW_SCOPE)] ? $::env(ECO_SLEW_SCOPE) : "all"}]
 if {$scope eq "touched"} {
@@ -90,9 +100,22 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 with_output_to_variable misses { report_check_types -max_slew -max_capacitance -violators }
 puts $report $misses
 
-# The margins are those of the ECO stage
 eco_begin
-repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# The route taken up and laid again moves slack by a few picoseconds either
+# way: on run 16 this round's reroute took setup from +1.0 to +8.3 ps and
+# hold from +1.4 to +0.2 ps. Both are given the route stage's 5 ps margin
+# here, on the extracted wires and before any net is cut, with the ECO
+# stage's moves (sizing and threshold swaps for setup, buffers for hold).
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
+foreach line [eco_split::cut_nets $misses] {
+    puts $report $line
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # New and resized cells move; every other cell is locked
