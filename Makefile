@@ -51,7 +51,9 @@ ROUTE_IN     = flow/route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/7_cts.odb
 DETAIL_IN    = flow/detail.tcl $(COMMON) $(BUILD)/8_global.odb
 ECO_IN       = flow/eco.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
 ECO_SLEW_IN  = flow/eco_slew.tcl flow/eco_split.tcl flow/eco_route.tcl flow/eco_probe.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
-FINAL_IN     = flow/final.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_slew.odb
+# ECO round 3 reads the extraction that ECO round 2 writes of its database
+ECO_HOLD_IN  = flow/eco_hold.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_slew.odb $(BUILD)/9_eco_slew_after.spef
+FINAL_IN     = flow/final.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_hold.odb
 
 # Content stamps. A stage reruns when the content of its inputs changes,
 # never on dates alone. The recipe rewrites a stamp only when the hash of
@@ -99,7 +101,10 @@ $(STAMPS)/eco.sha: FORCE | $(BUILD)/8_route.odb
 $(STAMPS)/eco_slew.sha: FORCE | $(BUILD)/9_eco.odb
 	$(call content_stamp,$(ECO_SLEW_IN), ROUTE_THREADS=$(ROUTE_THREADS) ECO_SLEW_SCOPE=$(ECO_SLEW_SCOPE))
 
-$(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco_slew.odb
+$(STAMPS)/eco_hold.sha: FORCE | $(BUILD)/9_eco_slew.odb
+	$(call content_stamp,$(ECO_HOLD_IN))
+
+$(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco_hold.odb
 	$(call content_stamp,$(FINAL_IN))
 
 # ----------------------------------------------------------------------
@@ -117,6 +122,7 @@ $(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco_slew.odb
 #   detail       detailed route            build/talus/8_route.odb
 #   eco          repair on extracted wires build/talus/9_eco.odb
 #   eco-slew     slew repair, new wires    build/talus/9_eco_slew.odb
+#   eco-hold     hold by threshold swaps   build/talus/9_eco_hold.odb
 #   final        fill, views and stream    build/talus/final.odb, final.def, final.v
 #   gds          the streamed layout       build/talus/final.gds
 #   floorplan-picture  macros and cells by unit  runs/floorplan.png
@@ -141,6 +147,7 @@ route:     $(BUILD)/8_global.odb
 detail:    $(BUILD)/8_route.odb
 eco:       $(BUILD)/9_eco.odb
 eco-slew:  $(BUILD)/9_eco_slew.odb
+eco-hold:  $(BUILD)/9_eco_hold.odb
 final:     $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 flow-ci:   place
@@ -169,7 +176,7 @@ $(BUILD)/6_stitch.odb: $(STAMPS)/stitch.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/6_stitch.log
 
-.PHONY: cts route detail eco eco-slew final gds
+.PHONY: cts route detail eco eco-slew eco-hold final gds
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 	@mkdir -p $(LOGS)
@@ -190,6 +197,10 @@ $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
 $(BUILD)/9_eco_slew.odb: $(STAMPS)/eco_slew.sha
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/9_eco_slew.log
+
+$(BUILD)/9_eco_hold.odb: $(STAMPS)/eco_hold.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/9_eco_hold.log
 
 # One run writes the database, DEF, netlist, GDS and the layout picture
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(STAMPS)/final.sha

@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/finish.tcl
 
 set ::clock_tree_built 1
-load_design $build_dir/9_eco_slew.odb flow/talus_func.sdc
+load_design $build_dir/9_eco_hold.odb flow/talus_func.sdc
 
 # ----------------------------------------------------------------------
 # Fill, database, DEF, netlist and GDS stream (flow/finish.tcl)
