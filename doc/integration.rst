@@ -202,8 +202,8 @@ those of the flow, and the functional one already holds the rev B budgets of
 the west pins, which also meet rev A's. The LEF abstracts and the Liberty
 models are kept in ``views/reva`` and ``views/revb`` of the repository, and
 the sign-off holds them equal to the rebuilt ones. The rev A views are
-those of run 16 (after ECO round 2). The rev B views in ``views/revb`` still come from a trial
-of the ECO on run 14 that was not routed, and no rev B database of run 15 or 16
+those of run 17 (after ECO round 3). The rev B views in ``views/revb`` still come from a trial
+of the ECO on run 14 that was not routed, and no rev B database of run 15, 16 or 17
 has been built yet, so rev B's ``rebuilt`` check is expected to fail until
 they are renewed.
 
@@ -265,17 +265,17 @@ the grid, and its drop is measured by its own sign-off.
 The Liberty models carry the clock tree of the block in the arcs from
 ``clk`` and ``hclk``. The rev B ECO keeps the tree, so both revisions carry
 the same latency. The following table gives the insertion of ``clk`` in the
-rev A models of run 16 (after ECO round 2), as the mean arrival at the
+rev A models of run 17 (after ECO round 3), as the mean arrival at the
 registers that the views stage reports in each corner's session. The
 shortest and longest paths of run 15's table are not repeated here, since
-the views stage of run 16 reports the mean alone.
+the views stage of run 17 reports the mean alone.
 
 ======  ====================
 Corner  Mean arrival (ps)
 ======  ====================
-SS      392.6
-TT      305.8
-FF      256.7
+SS      392.9
+TT      306.1
+FF      256.9
 ======  ====================
 
 The mean arrival of ``hclk`` is 47.9 ps (SS), 37.7 ps (TT) and 32.2 ps (FF).
