@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/eco_route.tcl
 source flow/finish.tcl
+source flow/eco_swap.tcl
 
 set revb_dir     build/talus_revb
 set revb_reports $revb_dir/reports
@@ -107,7 +108,33 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     }
     set markers [eco_reroute [dict keys $touched] $revb_reports/2_final_drc.rpt]
     summary $report "after repair, extracted and estimated"
+
+    # The new route is extracted in a session of its own, since extraction
+    # drops the router's patches, and its parasitics replace the pin move's
+    write_db $revb_dir/2_repair.odb
+    exec openroad -exit -no_init -no_splash << "
+        read_db $revb_dir/2_repair.odb
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $revb_dir/2_repair.spef
+    " >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $revb_dir/2_repair.spef
+    }
+    summary $report "after repair, extracted"
 }
+
+# Hold misses that a reroute leaves are mended by threshold swaps on the
+# extracted wires, which touch no wire (flow/eco_swap.tcl), with the margins
+# of rev A's ECO round 3
+lassign [eco_swap::mend $report 2.0 10.0] swaps unmended
+puts $report [format "%-32s %10d" "threshold swaps" $swaps]
+if {[llength $unmended]} {
+    puts $report "hold misses that no swap mends: [join $unmended {, }]"
+    close $report
+    error "the rev B ECO left [llength $unmended] hold misses"
+}
+summary $report "after the threshold swaps"
 puts $report [format "%-32s %10d" "cells added or resized" $repaired]
 puts $report [format "%-32s %10d" "cells removed" $removed]
 puts $report [format "%-32s %10d" "router markers" $markers]

@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------
+# eco_swap.tcl   Hold repair by threshold swaps on routed wires
+# ----------------------------------------------------------------------
+
+# A routed block's hold misses are mended without touching a wire: cells
+# of the failing data path are swapped to a higher threshold of the same
+# cell. The platform's RVT, LVT and SLVT cells share one footprint (same
+# size, pin shapes and routing obstructions; only the threshold implant
+# layers differ), and every swap is checked for that, so the routed wires
+# stay connected as they are. A swap is kept only when the setup slack
+# through the cell stays at least the guard and no slew or capacitance
+# miss appears. The session must hold extracted parasitics of the routed
+# database. Used by ECO round 3 of rev A (flow/eco_hold.tcl) and by the
+# rev B ECO (eco/revb_final.tcl).
+
+namespace eval eco_swap {}
+
+# Slower threshold of a cell: SLVT to LVT to RVT
+proc eco_swap::slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            return [string range $name 0 end-[string length $from]]$to
+        }
+    }
+    return {}
+}
+
+# Footprint of a master: size, and the shapes of each pin and obstruction
+# on the routing and via layers (the threshold implant layers left out)
+proc eco_swap::footprint {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend shapes [list OBS [$layer getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+proc eco_swap::electrical_violations {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    return $count
+}
+
+# Worst setup slack through the output pins of an instance (ps)
+proc eco_swap::setup_through {inst} {
+    set worst 1e9
+    set cell [get_cells [string map {\\\[ \[ \\\] \]} [$inst getName]]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+# Hold slack of an endpoint (ps), or {} when no path ends there
+proc eco_swap::hold_slack {endpoint} {
+    set ends [find_timing_paths -path_delay min -to [get_pins $endpoint] -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return {}
+    }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Cells of the data path of a min path end: the instances of its output
+# pins that drive signal nets (the clock tree's buffers drive clock nets)
+proc eco_swap::data_path_cells {path_end} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        lappend cells [$iterm getInst]
+    }
+    return $cells
+}
+
+# Brings every hold endpoint under hold_margin (ps) to it by swaps that
+# leave setup_guard (ps) through the swapped cell, writes each swap to the
+# report channel and returns {swaps unmended}, where unmended lists the
+# endpoints that no swap mends, with their slack
+proc eco_swap::mend {report hold_margin setup_guard} {
+    set db         [ord::get_db]
+    set misses     [eco_swap::electrical_violations]
+    set swaps      0
+    set unmended   {}
+    set path_ends  [find_timing_paths -path_delay min -slack_max $hold_margin \
+                        -group_path_count 1000 -endpoint_path_count 1]
+    puts $report "endpoints under the $hold_margin ps hold margin: [llength $path_ends]"
+
+    foreach path_end $path_ends {
+        set endpoint [get_full_name [[$path_end vertex] pin]]
+        set tried    [dict create]
+        while {1} {
+            set worst [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -endpoint_path_count 1] 0]
+            if {$worst eq "" || [sta::time_sta_ui [$worst slack]] >= $hold_margin} break
+
+            # The data-path cell with the most setup slack that has a slower
+            # twin of the same footprint and has not been tried
+            set best {}
+            set best_setup -1e9
+            foreach inst [eco_swap::data_path_cells $worst] {
+                set name [$inst getName]
+                if {[dict exists $tried $name]} continue
+                set twin [$db findMaster [eco_swap::slower_master [[$inst getMaster] getName]]]
+                if {$twin eq "NULL" || $twin eq ""} continue
+                set slack [eco_swap::setup_through $inst]
+                if {$slack > $best_setup} {
+                    set best $inst
+                    set best_setup $slack
+                    set best_twin $twin
+                }
+            }
+            if {$best eq ""} {
+                lappend unmended [format "%s %.1f ps" $endpoint [sta::time_sta_ui [$worst slack]]]
+                break
+            }
+            set name [$best getName]
+            dict set tried $name 1
+            set old [$best getMaster]
+            if {[eco_swap::footprint $old] ne [eco_swap::footprint $best_twin]} {
+                puts $report "  $name: [$best_twin getName] has another footprint than [$old getName], not swapped"
+                continue
+            }
+            $best swapMaster $best_twin
+            if {[eco_swap::setup_through $best] < $setup_guard || [eco_swap::electrical_violations] > $misses} {
+                $best swapMaster $old
+                puts $report "  $name: [$best_twin getName] would cost setup or slew, not swapped"
+                continue
+            }
+            # A swap may be tried again towards the next threshold
+            dict unset tried $name
+            incr swaps
+            puts $report [format "  %s: %s to %s, hold at %s now %.1f ps, setup through it %.1f ps" \
+                $name [$old getName] [$best_twin getName] $endpoint \
+                [eco_swap::hold_slack $endpoint] [eco_swap::setup_through $best]]
+        }
+    }
+    return [list $swaps $unmended]
+}
