@@ -244,9 +244,11 @@ ci:
 # closing run.
 SIGNOFF_FLAGS ?=
 
-# Cores of a full sign-off run. On run 16, at 6, the kernel killed a Yosys
-# process of the rtl check (16.5 GB) and then signoff itself (19.2 GB).
-SIGNOFF_JOBS ?= 3
+# Cores of a full sign-off run. On run 16, at 6 and at 3, the kernel
+# killed a Yosys process of the rtl check (16.5 GB) and then signoff itself
+# (19 to 26 GB). Run 17's passed at 2 in 1 h 28 min, with a 40 GB swap file
+# on the 48 GB machine.
+SIGNOFF_JOBS ?= 2
 .PHONY: signoff-reva
 
 signoff:

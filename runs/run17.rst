@@ -97,7 +97,38 @@ against 30 ps (hclk 1.1 ps). Mean clock arrival that the views carry: clk
 5 Sign-off
 ==========
 
+A first ``make signoff-reva SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record`` on
+commit ``ba851c8`` was stopped 28 minutes in, after ``electrical`` had
+passed 13 of its 14 items and failed the 14th: the pending row of the
+three slew pins matched nothing any more (``nothing fails under the
+pending row talus:electrical:slew/*: remove the row``). The row was
+removed (commit ``d9b0998``) and the sign-off started again.
+
 ``make signoff-reva SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record`` on commit
-``ba851c8`` (views/reva renewed from this run), with nothing else running
-and a 40 GB swap file added to the machine for the memory that the run
-took in run 16.
+``d9b0998``, with nothing else running and a 40 GB swap file added to
+the machine for the memory that the run took in run 16, ended in 1 h 28 min
+with::
+
+    SIGNOFF PASS talus: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Passed: lock, rebuilt (4 of 4), size, structure, design, grid, placement,
+lvs (7 of 7), crossings, coverage, power, electrical (13 of 13),
+parasitics, slack (39 of 39), corners, equiv, ir, rtl, macros,
+constrained, clocks (16 of 16), exceptions, sdc, bench (16 of 16),
+routing (6 of 6), gatesim (24 of 24), mutants, drc and goals. Not
+applicable: frozen (rev A freezes nothing), antenna (the kit has no
+antenna rules), levels, faults (none listed) and record (20 figures
+written to runs/signoff.csv). Its figures: setup +5.619 ps, hold
++4.209 ps, 145.0 mW, wire length 923,211 um, cell area 9,064.1 um2, die
+area 70,581 um2 (goal at most 70,582).
+
+The own checks that the target runs after it: ``scan_shift``,
+``reset_xcheck`` and ``check_targets`` passed; ``check_clocks`` failed
+(clk 39.3 ps slow and 34.1 ps fast of the mean against 30 ps), which
+stands as a row of signoff/pending, so ``make signoff-reva`` exits with
+an error although ``signoff`` passed.
+
+The threshold-swap procedures were then moved into a library
+(``flow/eco_swap.tcl``, commit ``8260553``) for the rev B ECO. On that
+commit ECO round 3 wrote a database equal byte for byte to the one
+signed off, so the final stage was not redone.

@@ -70,4 +70,9 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  final                                                                 every wire routed again;
                                                                                        3 slew pins; sign-off
                                                                                        killed for memory)
+17   60acdfe     ECO round   +5.6     0        -1.5      \-        0      \-          run17.rst (1 net cut, 27
+                 2                                                                     hold buffers, every wire
+                                                                                       routed again; no slew miss)
+17   d9b0998     ECO round   +5.6     0        +4.2      \-        0      9,064 um2   run17.rst (1 threshold
+                 3 and final                                                           swap; SIGNOFF PASS)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================
