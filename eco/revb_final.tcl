@@ -135,6 +135,21 @@ if {[llength $unmended]} {
     error "the rev B ECO left [llength $unmended] hold misses"
 }
 summary $report "after the threshold swaps"
+
+# The reroute moves wires of untouched nets too, and a longer wire can
+# break the slew limit: on the rev B ECO of run 17, net _09145_ from
+# u_miss.refill_hold[188]_reg in the north-east corner grew from 12.6 to
+# 20.9 fF of wire and its far pin read 323.9 ps against 320 ps. Such
+# misses are mended by swapping the driver to a faster threshold of the
+# same footprint (flow/eco_swap.tcl), with the same 2 ps hold margin.
+lassign [eco_swap::mend_slew $report 2.0] slew_swaps slew_unmended
+puts $report [format "%-32s %10d" "slew threshold swaps" $slew_swaps]
+if {[llength $slew_unmended]} {
+    puts $report "slew or capacitance misses that no swap mends: [join $slew_unmended {, }]"
+    close $report
+    error "the rev B ECO left [llength $slew_unmended] slew or capacitance misses"
+}
+summary $report "after the slew swaps"
 puts $report [format "%-32s %10d" "cells added or resized" $repaired]
 puts $report [format "%-32s %10d" "cells removed" $removed]
 puts $report [format "%-32s %10d" "router markers" $markers]
@@ -160,6 +175,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $revb_dir/final.spef
 }
 summary $report "final database, extracted"
+set misses [eco_swap::electrical_violations]
+puts $report [format "%-32s %10d" "slew and capacitance misses" $misses]
 close $report
 
 # Ports of the east edge, which are the moved ones
@@ -186,3 +203,6 @@ report_checks -path_delay max -to   $moved_outputs -group_path_count 5 -format e
 report_checks -path_delay min -to   $moved_outputs -group_path_count 5 -format end >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 puts [exec cat $revb_reports/2_final_summary.txt]
+if {$misses > 0} {
+    error "the final rev B database has $misses slew or capacitance misses"
+}

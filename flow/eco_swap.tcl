@@ -12,6 +12,11 @@
 # miss appears. The session must hold extracted parasitics of the routed
 # database. Used by ECO round 3 of rev A (flow/eco_hold.tcl) and by the
 # rev B ECO (eco/revb_final.tcl).
+#
+# Slew misses on routed wires are mended the other way round: the driver
+# of the failing net is swapped to a faster threshold of the same
+# footprint (eco_swap::mend_slew), kept only when the misses fall and the
+# hold slack through the driver stays at least the margin.
 
 namespace eval eco_swap {}
 
@@ -45,6 +50,16 @@ proc eco_swap::footprint {master} {
         }
     }
     return [lsort $shapes]
+}
+
+# Faster threshold of a cell: RVT to LVT to SLVT
+proc eco_swap::faster_master {name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            return [string range $name 0 end-[string length $from]]$to
+        }
+    }
+    return {}
 }
 
 proc eco_swap::electrical_violations {} {
@@ -152,6 +167,120 @@ proc eco_swap::mend {report hold_margin setup_guard} {
                 $name [$old getName] [$best_twin getName] $endpoint \
                 [eco_swap::hold_slack $endpoint] [eco_swap::setup_through $best]]
         }
+    }
+    return [list $swaps $unmended]
+}
+
+# Pins that miss the slew or capacitance limit in either mode (the scan
+# case lifted), read from the checker's violator report. A line of that
+# report that is not understood stops the session, and so does a count of
+# misses that the list does not account for.
+proc eco_swap::electrical_pins {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set pins {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line in {"max slew" "max capacitance"}
+            || [string match "Pin *Limit*Slack" $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            error "eco_swap::electrical_pins: unparsed line of the violator report: $line"
+        }
+        if {$pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    if {$count > 0 && ![llength $pins]} {
+        error "eco_swap::electrical_pins: $count misses counted, none listed"
+    }
+    return $pins
+}
+
+# Worst hold slack through the output pins of an instance (ps), in either
+# mode (the scan case lifted)
+proc eco_swap::hold_through {inst} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set worst 1e9
+    set cell [get_cells [string map {\\\[ \[ \\\] \]} [$inst getName]]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    return $worst
+}
+
+# Mends the slew and capacitance misses by swapping the driver of each
+# failing net to a faster twin of the same footprint, one threshold at a
+# time. A swap is kept when the misses fall and the hold slack through the
+# driver stays at least hold_margin (ps). Writes each swap to the report
+# channel and returns {swaps unmended}, where unmended lists the pins that
+# no swap mends.
+proc eco_swap::mend_slew {report hold_margin} {
+    set db       [ord::get_db]
+    set swaps    0
+    set unmended {}
+    set tried    [dict create]
+    puts $report "slew and capacitance misses: [eco_swap::electrical_violations]"
+    while {1} {
+        set pins [eco_swap::electrical_pins]
+        set open {}
+        foreach pin $pins {
+            if {$pin ni $unmended} {
+                lappend open $pin
+            }
+        }
+        if {![llength $open]} break
+        set pin [lindex $open 0]
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set net [expr {$iterm eq "NULL" || $iterm eq "" ? "NULL" : [$iterm getNet]}]
+        set driver {}
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        set twin NULL
+        if {$driver ne "" && ![dict exists $tried [$driver getName]/[[$driver getMaster] getName]]} {
+            dict set tried [$driver getName]/[[$driver getMaster] getName] 1
+            set twin [$db findMaster [eco_swap::faster_master [[$driver getMaster] getName]]]
+        }
+        if {$twin eq "NULL" || $twin eq ""} {
+            puts $report "  $pin: no faster twin of its driver to try"
+            lappend unmended $pin
+            continue
+        }
+        set name [$driver getName]
+        set old  [$driver getMaster]
+        if {[eco_swap::footprint $old] ne [eco_swap::footprint $twin]} {
+            puts $report "  $name: [$twin getName] has another footprint than [$old getName], not swapped"
+            lappend unmended $pin
+            continue
+        }
+        set before [eco_swap::electrical_violations]
+        $driver swapMaster $twin
+        set after [eco_swap::electrical_violations]
+        set hold  [eco_swap::hold_through $driver]
+        if {$after >= $before || $hold < $hold_margin} {
+            $driver swapMaster $old
+            puts $report [format "  %s: %s would leave %d misses and %.1f ps of hold through it, not swapped" \
+                $name [$twin getName] $after $hold]
+            lappend unmended $pin
+            continue
+        }
+        incr swaps
+        puts $report [format "  %s: %s to %s for %s, misses %d to %d, hold through it %.1f ps" \
+            $name [$old getName] [$twin getName] $pin $before $after $hold]
     }
     return [list $swaps $unmended]
 }
