@@ -26,6 +26,7 @@ $(REVB_STAMPS)/final.sha: FORCE | $(REVB)/1_pins.odb
 #   revb                 pin move, repair, fill and stream   build/talus_revb/final.odb, final.gds
 #   signoff-revb         the ECO and its views, signoff at the rev B limits, the own check below
 #   check-frozen-macros  macro places and supply shapes of rev B against rev A
+#   floorplan-picture-revb  runs/floorplan_revb.png from the rev B DEF
 
 .PHONY: revb signoff-revb check-frozen-macros
 
@@ -63,3 +64,9 @@ own-checks-revb:
 
 check-frozen-macros:
 	$(OPENROAD) scripts/check_frozen_macros.tcl
+
+# Readable floorplan picture of the rev B database (runs/floorplan_revb.png,
+# committed, regenerated here by scripts/floorplan_picture.py)
+.PHONY: floorplan-picture-revb
+floorplan-picture-revb: $(REVB)/final.odb
+	PICTURE_DEF=$(REVB)/final.def PICTURE_PNG=runs/floorplan_revb.png QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/floorplan_picture.py
