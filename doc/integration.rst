@@ -202,10 +202,8 @@ those of the flow, and the functional one already holds the rev B budgets of
 the west pins, which also meet rev A's. The LEF abstracts and the Liberty
 models are kept in ``views/reva`` and ``views/revb`` of the repository, and
 the sign-off holds them equal to the rebuilt ones. The rev A views are
-those of run 17 (after ECO round 3). The rev B views in ``views/revb`` still come from a trial
-of the ECO on run 14 that was not routed, and no rev B database of run 15, 16 or 17
-has been built yet, so rev B's ``rebuilt`` check is expected to fail until
-they are renewed.
+those of run 17 (after ECO round 3), and the rev B views those of the rev B
+ECO on run 17's final database (its run record, runs/revb17.rst).
 
 9.2 Pin order
 -------------
@@ -263,22 +261,24 @@ the grid, and its drop is measured by its own sign-off.
 --------------------------------------
 
 The Liberty models carry the clock tree of the block in the arcs from
-``clk`` and ``hclk``. The rev B ECO keeps the tree, so both revisions carry
-the same latency. The following table gives the insertion of ``clk`` in the
-rev A models of run 17 (after ECO round 3), as the mean arrival at the
-registers that the views stage reports in each corner's session. The
-shortest and longest paths of run 15's table are not repeated here, since
-the views stage of run 17 reports the mean alone.
+``clk`` and ``hclk``. The rev B ECO keeps the tree's cells, and routes its
+wires again, so the two revisions' latencies differ by a few tenths of a
+picosecond. The following table gives the insertion of ``clk`` in the
+models of run 17 (rev A after ECO round 3, and the rev B ECO on it), as the
+mean arrival at the registers that the views stage reports in each corner's
+session. The shortest and longest paths of run 15's table are not repeated
+here, since the views stage of run 17 reports the mean alone.
 
-======  ====================
-Corner  Mean arrival (ps)
-======  ====================
-SS      392.9
-TT      306.1
-FF      256.9
-======  ====================
+======  ======================  ======================
+Corner  Rev A mean arrival      Rev B mean arrival
+======  ======================  ======================
+SS      392.9 ps                393.1 ps
+TT      306.1 ps                306.3 ps
+FF      256.9 ps                257.1 ps
+======  ======================  ======================
 
-The mean arrival of ``hclk`` is 47.9 ps (SS), 37.7 ps (TT) and 32.2 ps (FF).
+The mean arrival of ``hclk`` is 47.9 ps (SS), 37.7 ps (TT) and 32.2 ps (FF)
+in both revisions.
 The figures leave out the driver of the clock port, which the tile's own
 tree supplies.
 

@@ -70,9 +70,16 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  final                                                                 every wire routed again;
                                                                                        3 slew pins; sign-off
                                                                                        killed for memory)
-17   60acdfe     ECO round   +5.6     0        -1.5      \-        0      \-          run17.rst (1 net cut, 27
+17   60acdfe     ECO round    +5.6     0        -1.5      \-        0      \-          run17.rst (1 net cut, 27
                  2                                                                     hold buffers, every wire
                                                                                        routed again; no slew miss)
-17   d9b0998     ECO round   +5.6     0        +4.2      \-        0      9,064 um2   run17.rst (1 threshold
+17   d9b0998     ECO round    +5.6     0        +4.2      \-        0      9,064 um2   run17.rst (1 threshold
                  3 and final                                                           swap; SIGNOFF PASS)
+17B  4005fa8     rev B ECO    +0.9     0        +3.8      \-        0      \-          revb17.rst (286 pins moved,
+                 stage 1                                                               338 cells added, every wire
+                                                                                       routed again; 1 slew miss)
+17B  c2f9a9e     rev B final  +0.9     0        +3.8      \-        0      9,107 um2   revb17.rst (1 slew swap;
+                                                                                       sign-off: only record failed)
+18   c2f9a9e     global       +5.6     0        +4.8      0         \-     \-          clean18.rst (clean clone,
+                 route                                                                 databases equal to run 16's)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================
