@@ -254,8 +254,9 @@ The block takes 3% of the supply per rail, its own share, from the M8 feed
 points to the cells. The top's drop from its bumps to the feed points comes
 on top of the block's and is the top's to budget. Rev A measured 1.54% on
 VDD and 1.52% on VSS (10.8 and 10.7 mV, worst at the way 0 tag macro of
-bank 0) in the sign-off of run 15, at 145.0 mW on the workload. Rev B keeps
-the grid, and its drop is measured by its own sign-off.
+bank 0) in the sign-off of run 15, at 145.0 mW on the workload. The
+sign-offs of run 17 read a worst drop of 1.54% (10.8 mV) for rev A and for
+rev B, which keeps the grid (145.0 and 145.6 mW).
 
 9.5 Clock latency of the timing models
 --------------------------------------

@@ -96,3 +96,58 @@ Worst paths at the moved ports, final database (report
 
 The block's worst setup path, +0.9 ps, is internal
 (``u_line_pair.lp_data[330]_reg/D``).
+
+4 Sign-off
+==========
+
+``make signoff-revb SIGNOFF_JOBS=2`` on commit ``c2f9a9e``, with a rev A
+routing run of a clean clone sharing the machine for its first 32 minutes
+(runs/clean18.rst), passed 30 checks and failed one::
+
+    SIGNOFF FAIL talus_revb (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+``record`` failed because runs/signoff.csv held no row for
+``talus_revb`` yet. The same target with ``SIGNOFF_FLAGS=--record``, on
+the same commit and database and with the machine to itself, ended in
+1 h 59 min with::
+
+    SIGNOFF PASS talus_revb: 30 passed; not applicable: antenna, levels, faults, record
+
+Passed: lock, rebuilt (4 of 4, the committed rev B views equal to the
+rebuilt ones), size, structure, placement, design, grid, frozen (6 of 6;
+286 pin and pin-order changes allowed by ``except``), equiv, lvs (7 of
+7), crossings, parasitics, electrical (13 of 13), slack (39 of 39),
+corners, constrained, clocks (16 of 16), exceptions, sdc, power, macros,
+ir, bench (16 of 16), rtl, routing (6 of 6), coverage, gatesim (24 of
+24), mutants, drc and goals (4 of 4, among them ``eco_cells`` = 338
+against 2,554). Not applicable: antenna (the kit has no antenna rules),
+levels, faults (none listed) and record (21 figures written to
+runs/signoff.csv). Its figures: setup +0.883 ps, hold +3.843 ps,
+145.6 mW, static IR drop 1.54% (10.8 mV), wire length 954,499 um, cell
+area 9,106.9 um2, die area 70,581 um2.
+
+The rev B port budgets (590 ps on bundle out and in, 640 ps on redirect
+in) are held by the functional SDC, which the slack check times, and by
+``check_targets``; the sign-off does not bind them from
+signoff/talus_revb.targets.toml (pending row ``revb_port_budgets``).
+
+5 Own checks
+============
+
+Run by the target after each sign-off run, on the rev B database:
+
+- ``scan_shift``: passed, 16 chains, 9,384 flops, on
+  ``build/talus_revb/final.v``;
+- ``reset_xcheck``: passed (523 samples);
+- ``check_targets`` with rev B's pin edges and budgets: passed
+  (utilization 47.9%, aspect 1.600, SLVT 15.7% of 63,494 cells, the 286
+  pins of east_rev_b.pins on the east edge in file order, the SDC's
+  budgets at 590 and 640 ps);
+- ``check_frozen_macros``: passed, 24 macros and 342,937 supply shapes
+  equal to rev A's final database;
+- ``check_clocks``: failed, clk port registers within 38.4 ps (slow) and
+  33.6 ps (fast) of the mean against 30 ps (rev A: 39.3 and 34.1 ps); hclk
+  within 1.1 ps. The pending row ``check_clocks`` stands for both
+  revisions.
+
+So ``make signoff-revb`` exits with an error although ``signoff`` passed.

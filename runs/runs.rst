@@ -79,7 +79,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  stage 1                                                               338 cells added, every wire
                                                                                        routed again; 1 slew miss)
 17B  c2f9a9e     rev B final  +0.9     0        +3.8      \-        0      9,107 um2   revb17.rst (1 slew swap;
-                                                                                       sign-off: only record failed)
+                                                                                       SIGNOFF PASS)
 18   c2f9a9e     global       +5.6     0        +4.8      0         \-     \-          clean18.rst (clean clone,
                  route                                                                 databases equal to run 16's)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -20,46 +20,64 @@ routed picture of run 17 is runs/layout.png.*
 
 ## Status
 
-Release 1.0 is **not reached**. Rev A is signed off by `signoff`; rev B is
-not.
+Release 1.0 is **not reached**. `signoff` passes both revisions (SIGNOFF
+PASS for `talus` and for `talus_revb`), but the block is not signed off
+against every target of the specification: the port-register spread of
+`clk` misses its 30 ps in both revisions (`check_clocks`, a pending row),
+and no clean checkout has yet run `make signoff` to both verdicts.
 
 Rev A: run 17 (record in runs/run17.rst) is run 16's database through the
-ECO stage (flow of commit `cfdb4e1`) carried on by ECO round 2 and the new
-ECO round 3. Round 2 cut the one net whose far loads missed the slew limit
+ECO stage (flow of commit `cfdb4e1`) carried on by ECO round 2 and ECO
+round 3. Round 2 cut the one net whose far loads missed the slew limit
 half way with a buffer (flow/eco_split.tcl), repaired setup and hold to a
 5 ps margin, and routed the block again; round 3 mended the one hold miss
 that the reroute left (-1.5 ps) by a threshold swap of the same footprint,
 which touches no wire (flow/eco_swap.tcl). The final database has 0 router
 markers, no slew, capacitance or fanout miss, setup +5.6 ps, hold +4.2 ps,
-and SLVT at 15.8% of 63,156 cells.
+and SLVT at 15.8% of 63,156 cells. `make signoff-reva SIGNOFF_JOBS=2
+SIGNOFF_FLAGS=--record` on commit `d9b0998` printed **SIGNOFF PASS talus:
+29 passed; not applicable: frozen, antenna, levels, faults, record** after
+1 h 28 min (runs/run17.rst, 5). Of the own checks, `scan_shift`,
+`reset_xcheck` and `check_targets` passed and `check_clocks` failed.
 
-`make signoff-reva SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record` on commit
-`d9b0998` printed **SIGNOFF PASS talus: 29 passed; not applicable: frozen,
-antenna, levels, faults, record** after 1 h 28 min (runs/run17.rst, 5; its
-figures are in runs/signoff.csv). Of the own checks run after it,
-`scan_shift`, `reset_xcheck` and `check_targets` passed and `check_clocks`
-failed (a pending row, below), so the make target itself exits with an
-error. The sign-off ran on the build folder of the run, not from a clean
-checkout.
+Rev B: the rev B I/O ECO (eco/revb.tcl, eco/revb_final.tcl; record in
+runs/revb17.rst) ran on run 17's final rev A database. It moved the 286
+miss and refill pins from the north edge to the east edge, added 286 edge
+buffers and 52 repeaters (338 cells added and none moved, against the
+ceiling of 2,554), routed the block again with 0 markers, and swapped one
+flop from LVT to SLVT to mend the one slew miss that the reroute left.
+`make signoff-revb SIGNOFF_JOBS=2` on commit `c2f9a9e` passed 30 checks
+and failed only `record`, since runs/signoff.csv had no rev B row yet;
+run again on the same commit with `SIGNOFF_FLAGS=--record`, which wrote rev B's rows to runs/signoff.csv, it printed **SIGNOFF PASS talus_revb: 30 passed; not applicable: antenna, levels, faults, record** after 1 h 59 min (runs/revb17.rst, 4). Of the own checks on the rev B database, `scan_shift`,
+`reset_xcheck`, `check_targets` (rev B pin edges and budgets) and
+`check_frozen_macros` (24 macros and 342,937 supply shapes equal to rev A)
+passed and `check_clocks` failed.
+
+Both `make signoff-reva` and `make signoff-revb` therefore exit with an
+error although `signoff` passes. The sign-off runs used the build folder
+of the runs, not a clean checkout.
 
 Open:
-- Port-register spread (`check_clocks`): 39.3 ps slow and 34.1 ps fast in
-  run 17 against 30 ps after three attempts; the cause is the
-  wire-dominated trunks to the north-east refill registers
+- Port-register spread (`check_clocks`): rev A 39.3 ps slow and 34.1 ps
+  fast, rev B 38.4 and 33.6 ps, against 30 ps, after three attempts; the
+  cause is the wire-dominated trunks to the north-east refill registers
   (runs/closure.rst, 2.5). The sign-off's own clocks check passes.
-- The ECO stages route every signal wire again along the kept guides. The
-  route of the touched nets alone stopped with DRT-1231 on untouched scan
-  pins in run 15, and in run 16 also in a session of its own from a clean
-  database, on a flop far from every change (runs/run16.rst, 5).
-- Rev B: the ECO scripts, its sign-off configuration and views exist
-  (eco/, signoff/talus_revb.toml), and the rev B ECO now ends with the
-  threshold-swap hold repair. It had not been run on the signed-off rev A
-  database when this README was written, so there is no rev B database or
-  verdict. The rev B budgets do not bind in `signoff` (tool row in
-  signoff/pending, tried again with signoff 1.6d in this run's session);
-  `check_targets` holds them in its place. views/revb is still the
-  unrouted trial of run 14.
-- A clean-checkout `make signoff` of both revisions has not been run.
+- The ECO stages, rev B's too, route every signal wire again along the
+  kept guides. The route of the touched nets alone stopped with DRT-1231
+  on untouched scan pins in run 15, and in run 16 also in a session of its
+  own from a clean database, on a flop far from every change
+  (runs/run16.rst, 5).
+- The rev B budgets do not bind in `signoff` (tool row in signoff/pending);
+  `check_targets` holds the SDC to them in its place, and the slack check
+  times the SDC, which carries them.
+- A clean-checkout `make signoff` of both revisions has not been run to
+  its end: from an empty build folder the flow to both verdicts takes
+  about 9 h 30 min of runs on this machine, longer than one working
+  session. A clean clone of commit `c2f9a9e`, with an empty build folder,
+  ran `make route` (synthesis to global routing, 32 min): its netlist and
+  each of its seven databases are equal byte for byte to those of run 16
+  and 17's build folder, from which both sign-offs ran. Detailed routing
+  on from there has not been run from the clean clone.
 - RTL fault found by the bench below about 267 MHz core clock (invalidate
   handshake after a fabric reset), listed in signoff/pending.
 - Mutant 21 (`talus_line_scan.sv:19`, a count bit that is always 0)
@@ -67,36 +85,43 @@ Open:
 - flow/eco_probe.tcl and flow/eco_route.tcl each hold the same 8-line
   parse of DRT-1231 pins: the shared procedure was taken back so that the
   ECO stage's inputs stay those that made run 16's and 17's ECO database.
+  eco/revb_final.tcl repeats the same 7-line shape for its hold and slew
+  swaps.
 
 ## Targets
 
-The table gives each target of the specification and what was measured on
-rev A. Rows that name run 17 come from its sign-off run on commit `d9b0998`
-(SIGNOFF PASS), its final stage or its own checks (runs/run17.rst); the
-others are run 15's, from its sign-off run on commit `92d4d6f` (database of
-commit `68c24a2`). Rev B has no measured figures yet.
+The table gives each target of the specification and what was measured.
+Rev A figures that name run 17 come from its sign-off run on commit
+`d9b0998` (SIGNOFF PASS), its final stage or its own checks
+(runs/run17.rst); the others are run 15's, from its sign-off run on commit
+`92d4d6f` (database of commit `68c24a2`). Rev B figures come from the
+sign-off of the rev B ECO on run 17 (commit `c2f9a9e`), its ECO stage or
+its own checks (runs/revb17.rst).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Rev A (run 17) | Rev B (rev B ECO on run 17) |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | setup +5.6 ps; the slack check passes, both modes and every corner | run 17, sign-off |
-| Hold | no violation | +4.2 ps at FF | run 17, sign-off |
-| Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | run 17, sign-off bench |
-| Redirect to first bundle | at most 6 cycles | 6 | run 17, sign-off bench |
-| Cells | about 49,000 (ceiling 98,000) | 51,194 after synthesis, 63,156 placed cells without fill and taps | run 17, sign-off and `check_targets` |
-| Starting utilization | 48% | 47.9% | run 17, `check_targets` |
-| Aspect | 1.6:1, taller than wide | 1.600 | run 17, `check_targets` |
-| Outline | die area at most 70,582 um2 | 70,581 um2 | run 17, sign-off goals |
-| SLVT share | at most 35% of cells | 15.8% of 63,156 cells | run 17, `check_targets` |
-| Coverage | 90% lines and branches | 440 of 440 lines, 223 of 223 branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
-| Port-register spread | 30 ps of the mean | 39.3 ps slow, 34.1 ps fast (`check_clocks`, fails); the sign-off's clocks check passes | run 17 |
-| Clock insertion | about 440 ps (plan, corrected) | 392.9 ps SS, 306.1 ps TT, 256.9 ps FF mean (views stage) | run 17 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss, every corner and mode | run 17, sign-off electrical |
-| Global-route overflow | none | 0 | run 16 (same database up to the ECO stage) |
-| Router markers | none | 0; the routing check passes | run 17, sign-off |
-| Static IR drop | 3% per rail | passes | run 17, sign-off ir |
-| DRC, LVS | no error | DRC passes (the kit's deck, 150 of 748 windows); the kit has no LVS deck, and the sign-off's metal trace passes | run 17, sign-off |
-| Power | no limit given; for IR drop 3.0 mW per 64x256 and 0.3 mW per 64x21 macro | 145.0 mW (sign-off figure, TT) | run 17, sign-off |
+| Core clock | 850 MHz (1.176 ns) | setup +5.6 ps; the slack check passes, both modes and every corner | setup +0.9 ps; the slack check passes |
+| Hold | no violation | +4.2 ps at FF | +3.8 ps at FF |
+| Port budgets | rev A: limits file; rev B: bundle 590 ps, redirect 640 ps, miss and refill 590 ps | met (slack check) | met (slack check on the SDC, which holds the rev B budgets; `check_targets`) |
+| Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | 1.000 (sign-off bench, same RTL) |
+| Redirect to first bundle | at most 6 cycles | 6 | 6 |
+| Cells | about 49,000 (ceiling 98,000) | 51,194 after synthesis, 63,156 placed cells without fill and taps | 63,494 placed cells |
+| ECO cells | rev B: at most 2,554 added or moved (4% of rev A) | \- | 338 added, 0 moved (sign-off goal) |
+| Starting utilization | 48% | 47.9% | 47.9% (`check_targets`) |
+| Aspect | 1.6:1, taller than wide | 1.600 | 1.600 |
+| Outline | die area at most 70,582 um2 | 70,581 um2 | 70,581 um2 (frozen) |
+| Frozen clock tree, logic, macros, grid | rev B: unchanged from rev A | \- | sign-off frozen and equiv pass; `check_frozen_macros` passes |
+| SLVT share | at most 35% of cells | 15.8% of 63,156 cells | 15.7% of 63,494 cells |
+| Coverage | 90% lines and branches | 440 of 440 lines, 223 of 223 branches | same RTL; the coverage check passes |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | the mutants check passes (survivor 21 as in rev A) |
+| Port-register spread | 30 ps of the mean | 39.3 ps slow, 34.1 ps fast (`check_clocks`, fails); the sign-off's clocks check passes | 38.4 ps slow, 33.6 ps fast (`check_clocks`, fails); the sign-off's clocks check passes |
+| Clock insertion | about 440 ps (plan, corrected) | 392.9 ps SS, 306.1 ps TT, 256.9 ps FF mean (views stage) | 393.1, 306.3, 257.1 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss, every corner and mode | no miss (after one threshold swap) |
+| Global-route overflow | none | 0 (run 16, same database up to the ECO stage) | not reported: the ECO's incremental global route runs with congestion allowed and wrote no congestion report; its detailed route ended with 0 markers |
+| Router markers | none | 0; the routing check passes | 0; the routing check passes |
+| Static IR drop | 3% per rail | 1.54% (10.8 mV); the ir check passes | 1.54% (10.8 mV); the ir check passes |
+| DRC, LVS | no error | DRC passes (the kit's deck, 150 of 748 windows); the kit has no LVS deck, and the sign-off's metal trace passes | the same checks pass |
+| Power | no limit given; for IR drop 3.0 mW per 64x256 and 0.3 mW per 64x21 macro | 145.0 mW (sign-off figure, TT) | 145.6 mW |
 
 ## Tools
 
@@ -128,22 +153,28 @@ detailed route of the rev B ECO.
 | `make model` | Murphi models (outside CI) |
 | `make synth` ... `make place` | `build/talus/1_synth.v` to `5_place.odb` |
 | `make stitch cts route detail eco eco-slew eco-hold final` | scan chains, clock trees, global and detailed routing, the ECO stage, ECO round 2 (slew on the new wires), ECO round 3 (hold by threshold swaps), final views |
-| `make views`, `make revb` | hand-off views of rev A, the rev B ECO |
+| `make views`, `make revb`, `make views-revb` | hand-off views of rev A, the rev B ECO (`build/talus_revb/`), its views |
 | `make gds` | `build/talus/final.gds` |
-| `make signoff` | every stage to GDS, `signoff run`, and the own checks (`make own-checks`) |
+| `make signoff` | every stage to GDS, `signoff run` and the own checks for rev A (`make signoff-reva`), then the same for rev B (`make signoff-revb`, own checks `make own-checks-revb`) |
 
 Each stage saves its database and reruns only when the content of its inputs
-changes. `FLOW_THREADS` (8) is fixed so that runs repeat exactly. On this
-15-core, 48 GB machine synthesis to GDS took 3 h 15 min in run 16, from an
-empty build folder: detailed routing 1 h 19 min at 12 threads (peak
-35.1 GB) and the ECO stage, which routes the block again, 1 h 26 min
-(peak 38.0 GB). ECO round 2 routes it once more (1 h 29 min in run 17, peak
-37.7 GB); ECO round 3 takes 2 min. The full `signoff run` of run 17 took
-1 h 28 min at `-j 2` (`make signoff-reva SIGNOFF_JOBS=2`) with the machine
-to itself and a 40 GB swap file added: on run 16 it was killed for memory
-at `-j 6` and `-j 3` without swap, when `signoff` itself had grown to
-19 to 26 GB beside the `rtl` check's Yosys processes of up to 17 GB each.
-The router and the sign-off run need the machine to themselves.
+changes. `FLOW_THREADS` (8) is fixed so that runs repeat exactly: from an
+empty build folder, a clean clone of commit `c2f9a9e` rebuilt the netlist
+and the databases up to global routing equal byte for byte to those of
+run 16. On this 15-core, 48 GB machine, synthesis to global routing took
+32 min there; in run 16 detailed routing took 1 h 19 min at 12 threads
+(peak 35.1 GB) and the ECO stage, which routes the block again, 1 h 26 min
+(peak 38.0 GB). ECO round 2 routes it once more (1 h 29 min in run 17,
+peak 37.7 GB); ECO round 3 and the final stage take 2 min each, so rev A
+takes about 4 h 50 min to GDS. The rev B ECO (`make revb`) takes 1 h 24 min
+(1 h 17 min of it the detailed route, peak 36.4 GB), and its views 4 min.
+The full `signoff run` took 1 h 28 min for rev A and 1 h 59 min for rev B,
+each at `-j 2` with the machine to itself and a 40 GB swap file added: on
+run 16 it was killed for memory at `-j 6` and `-j 3` without swap, when
+`signoff` itself had grown to 19 to 26 GB beside the `rtl` check's Yosys
+processes of up to 17 GB each. The router and the sign-off run need the
+machine to themselves, so `make signoff` from an empty build folder takes
+about 9 h 30 min.
 
 ## Layout
 
