@@ -141,9 +141,9 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `8d52f83`, with an empty HOME, it printed
-"4 passed, 0 failed" after 16 minutes on this 15-core machine, beside a
-detailed route of the rev B ECO.
+steps. On a clean clone of commit `a8a4a56`, with an empty HOME, it printed
+"4 passed, 0 failed" after 16 minutes on this 15-core machine, with the
+machine to itself.
 
 ## Build
 
