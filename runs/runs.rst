@@ -82,4 +82,6 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        SIGNOFF PASS)
 18   c2f9a9e     global       +5.6     0        +4.8      0         \-     \-          clean18.rst (clean clone,
                  route                                                                 databases equal to run 16's)
+19   1df805f     ECO to       +5.6     0        +4.2      \-        0      9,064 um2   clean19.rst (clean clone;
+                 final                                                                 databases equal to run 17's)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

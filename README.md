@@ -72,12 +72,16 @@ Open:
   times the SDC, which carries them.
 - A clean-checkout `make signoff` of both revisions has not been run to
   its end: from an empty build folder the flow to both verdicts takes
-  about 9 h 30 min of runs on this machine, longer than one working
-  session. A clean clone of commit `c2f9a9e`, with an empty build folder,
-  ran `make route` (synthesis to global routing, 32 min): its netlist and
-  each of its seven databases are equal byte for byte to those of run 16
-  and 17's build folder, from which both sign-offs ran. Detailed routing
-  on from there has not been run from the clean clone.
+  about 10 h of runs on this machine, longer than one working session. A
+  clean clone with an empty build folder ran `make route` on commit
+  `c2f9a9e` (run 18, runs/clean18.rst) and then, fast-forwarded to commit
+  `1df805f` with no flow input changed, `make signoff SIGNOFF_JOBS=2`
+  (run 19, runs/clean19.rst): every database through rev A's final one,
+  the netlist and the committed rev A views came out equal byte for byte
+  to those of runs 16 and 17, from which both sign-offs ran (the GDS and
+  SPEF but for their dates). Its rev A sign-off run was under way at this
+  commit; the rev B ECO, its views and its sign-off have not been run from
+  the clean clone.
 - RTL fault found by the bench below about 267 MHz core clock (invalidate
   handshake after a fabric reset), listed in signoff/pending.
 - Mutant 21 (`talus_line_scan.sv:19`, a count bit that is always 0)
