@@ -75,3 +75,17 @@ The netlist, the pin order files and the two SDC files among the views
 equal run 17's; the SPEF differs only in its date. The clock insertion
 that the models carry is 392.9 ps (SS), 306.1 ps (TT) and 256.9 ps (FF),
 as in run 17.
+
+4 Sign-off
+==========
+
+``make signoff`` then ran ``signoff run signoff/talus.toml -j 2`` in the
+clone. It printed, after 1 h 46 min (its longest check, drc, 6,341 s)::
+
+    SIGNOFF PASS talus: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``lock`` does not apply there, since the clone holds no locked limits
+outside the repository; the ``record`` check passed (22 of 22 items), so
+the run's figures equal those that run 17 recorded in runs/signoff.csv.
+The own checks that follow it, and the rev B ECO, its views and its
+sign-off run, had not ended when this record was written.

@@ -24,7 +24,7 @@ Release 1.0 is **not reached**. `signoff` passes both revisions (SIGNOFF
 PASS for `talus` and for `talus_revb`), but the block is not signed off
 against every target of the specification: the port-register spread of
 `clk` misses its 30 ps in both revisions (`check_clocks`, a pending row),
-and no clean checkout has yet run `make signoff` to both verdicts.
+and a clean checkout has run `make signoff` to rev A's verdict but not yet to rev B's.
 
 Rev A: run 17 (record in runs/run17.rst) is run 16's database through the
 ECO stage (flow of commit `cfdb4e1`) carried on by ECO round 2 and ECO
@@ -79,9 +79,12 @@ Open:
   (run 19, runs/clean19.rst): every database through rev A's final one,
   the netlist and the committed rev A views came out equal byte for byte
   to those of runs 16 and 17, from which both sign-offs ran (the GDS and
-  SPEF but for their dates). Its rev A sign-off run was under way at this
-  commit; the rev B ECO, its views and its sign-off have not been run from
-  the clean clone.
+  SPEF but for their dates). Its rev A `signoff run` printed **SIGNOFF
+  PASS talus: 29 passed; not applicable: lock, frozen, antenna, levels,
+  faults** after 1 h 46 min (`lock` does not apply in a clone without the
+  lock, and `record` passed against runs/signoff.csv); the own checks
+  after it were still running at this commit. The rev B ECO, its views
+  and its sign-off have not been run from the clean clone.
 - RTL fault found by the bench below about 267 MHz core clock (invalidate
   handshake after a fabric reset), listed in signoff/pending.
 - Mutant 21 (`talus_line_scan.sv:19`, a count bit that is always 0)
@@ -178,7 +181,10 @@ run 16 it was killed for memory at `-j 6` and `-j 3` without swap, when
 `signoff` itself had grown to 19 to 26 GB beside the `rtl` check's Yosys
 processes of up to 17 GB each. The router and the sign-off run need the
 machine to themselves, so `make signoff` from an empty build folder takes
-about 9 h 30 min.
+about 9 h 30 min. In the clean clone of runs 18 and 19 the routers ran
+slower on the same thread count (detailed routing 1 h 36 min, the ECO
+stage 1 h 58 min, ECO round 2 1 h 48 min) and rev A's `signoff run` took
+1 h 46 min, so rev A alone took about 7 h there.
 
 ## Layout
 
