@@ -87,5 +87,9 @@ clone. It printed, after 1 h 46 min (its longest check, drc, 6,341 s)::
 ``lock`` does not apply there, since the clone holds no locked limits
 outside the repository; the ``record`` check passed (22 of 22 items), so
 the run's figures equal those that run 17 recorded in runs/signoff.csv.
-The own checks that follow it, and the rev B ECO, its views and its
-sign-off run, had not ended when this record was written.
+Of the own checks that follow it, ``scan_shift`` (16 chains, 9,384
+flops), ``reset_xcheck`` (523 samples) and ``check_targets`` passed, and
+``check_clocks`` failed as in run 17: 917 clk port registers within
+39.3 ps (slow) and 34.1 ps (fast) of the mean, against 30 ps; hclk within
+1.1 ps. The rev B ECO, its views and its sign-off run had not ended when
+this record was written.

@@ -82,8 +82,9 @@ Open:
   SPEF but for their dates). Its rev A `signoff run` printed **SIGNOFF
   PASS talus: 29 passed; not applicable: lock, frozen, antenna, levels,
   faults** after 1 h 46 min (`lock` does not apply in a clone without the
-  lock, and `record` passed against runs/signoff.csv); the own checks
-  after it were still running at this commit. The rev B ECO, its views
+  lock, and `record` passed against runs/signoff.csv); of the own checks
+  after it, `scan_shift`, `reset_xcheck` and `check_targets` passed and
+  `check_clocks` failed with run 17's figures (39.3 and 34.1 ps). The rev B ECO, its views
   and its sign-off have not been run from the clean clone.
 - RTL fault found by the bench below about 267 MHz core clock (invalidate
   handshake after a fabric reset), listed in signoff/pending.
