@@ -149,8 +149,8 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `a8a4a56`, with an empty HOME, it printed
-"4 passed, 0 failed" after 16 minutes on this 15-core machine, with the
+steps. On a clean clone of commit `f1546b0`, with an empty HOME, it printed
+"4 passed, 0 failed" after 17 min 31 s on this 15-core machine, with the
 machine to itself.
 
 ## Build
