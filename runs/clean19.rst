@@ -92,4 +92,5 @@ flops), ``reset_xcheck`` (523 samples) and ``check_targets`` passed, and
 ``check_clocks`` failed as in run 17: 917 clk port registers within
 39.3 ps (slow) and 34.1 ps (fast) of the mean, against 30 ps; hclk within
 1.1 ps. The rev B ECO, its views and its sign-off run had not ended when
-this record was written.
+this record was written; run 20 ran them in the same clone
+(runs/clean20.rst).

@@ -84,4 +84,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  route                                                                 databases equal to run 16's)
 19   1df805f     ECO to       +5.6     0        +4.2      \-        0      9,064 um2   clean19.rst (clean clone;
                  final                                                                 databases equal to run 17's)
+20B  f1546b0     rev B ECO    +0.9     0        +3.8      \-        0      9,107 um2   clean20.rst (clean clone;
+                 to final                                                              databases equal to the rev
+                                                                                       B ECO's; SIGNOFF PASS)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================
