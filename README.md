@@ -23,8 +23,9 @@ routed picture of run 17 is runs/layout.png.*
 Release 1.0 is **not reached**. `signoff` passes both revisions (SIGNOFF
 PASS for `talus` and for `talus_revb`), but the block is not signed off
 against every target of the specification: the port-register spread of
-`clk` misses its 30 ps in both revisions (`check_clocks`, a pending row),
-and a clean checkout has run `make signoff` to rev A's verdict but not yet to rev B's.
+`clk` misses its 30 ps in both revisions (`check_clocks`, a pending row).
+A clean checkout of the repository has built both revisions again, and
+`signoff` passes both there too (below).
 
 Rev A: run 17 (record in runs/run17.rst) is run 16's database through the
 ECO stage (flow of commit `cfdb4e1`) carried on by ECO round 2 and ECO
@@ -54,8 +55,29 @@ run again on the same commit with `SIGNOFF_FLAGS=--record`, which wrote rev B's 
 passed and `check_clocks` failed.
 
 Both `make signoff-reva` and `make signoff-revb` therefore exit with an
-error although `signoff` passes. The sign-off runs used the build folder
-of the runs, not a clean checkout.
+error although `signoff` passes. The sign-off runs above used the build
+folder of the runs.
+
+Clean checkout: a clean clone with an empty build folder ran the flow to
+both verdicts in three runs, each going on where the one before stopped,
+since the whole flow takes longer than one working session here: `make
+route` on commit `c2f9a9e` (run 18, runs/clean18.rst); `make eco` on the
+same commit, stopped after its detailed route, and, brought forward to
+commit `1df805f` with no flow input changed, `make signoff
+SIGNOFF_JOBS=2` through rev A's verdict (run 19, runs/clean19.rst); then,
+brought forward to commit `f1546b0`, again with no flow input changed,
+`make signoff-revb SIGNOFF_JOBS=2` (run 20, runs/clean20.rst). Every
+database of both revisions, the netlists and the committed views of both
+came out equal byte for byte to those from which the sign-off runs above
+went (the GDS and SPEF files but for their dates). Rev A's `signoff run`
+there printed **SIGNOFF PASS talus: 29 passed; not applicable: lock,
+frozen, antenna, levels, faults** after 1 h 46 min, and rev B's **SIGNOFF
+PASS talus_revb: 30 passed; not applicable: lock, antenna, levels,
+faults** after 1 h 29 min; `lock` does not apply in a clone without the
+locked limits outside it, and `record` passed in both against
+runs/signoff.csv. The own checks gave the same results as above
+(`check_clocks` fails in both revisions, the others pass). The three
+runs took about 11 h 20 min together.
 
 Open:
 - Port-register spread (`check_clocks`): rev A 39.3 ps slow and 34.1 ps
@@ -70,22 +92,10 @@ Open:
 - The rev B budgets do not bind in `signoff` (tool row in signoff/pending);
   `check_targets` holds the SDC to them in its place, and the slack check
   times the SDC, which carries them.
-- A clean-checkout `make signoff` of both revisions has not been run to
-  its end: from an empty build folder the flow to both verdicts takes
-  about 10 h of runs on this machine, longer than one working session. A
-  clean clone with an empty build folder ran `make route` on commit
-  `c2f9a9e` (run 18, runs/clean18.rst) and then, fast-forwarded to commit
-  `1df805f` with no flow input changed, `make signoff SIGNOFF_JOBS=2`
-  (run 19, runs/clean19.rst): every database through rev A's final one,
-  the netlist and the committed rev A views came out equal byte for byte
-  to those of runs 16 and 17, from which both sign-offs ran (the GDS and
-  SPEF but for their dates). Its rev A `signoff run` printed **SIGNOFF
-  PASS talus: 29 passed; not applicable: lock, frozen, antenna, levels,
-  faults** after 1 h 46 min (`lock` does not apply in a clone without the
-  lock, and `record` passed against runs/signoff.csv); of the own checks
-  after it, `scan_shift`, `reset_xcheck` and `check_targets` passed and
-  `check_clocks` failed with run 17's figures (39.3 and 34.1 ps). The rev B ECO, its views
-  and its sign-off have not been run from the clean clone.
+- The clean-checkout build of both revisions ran as three runs of one
+  clone (runs 18 to 20), not as one uninterrupted `make signoff` from an
+  empty build folder, which would take about 11 h here, longer than one
+  working session.
 - RTL fault found by the bench below about 267 MHz core clock (invalidate
   handshake after a fabric reset), listed in signoff/pending.
 - Mutant 21 (`talus_line_scan.sv:19`, a count bit that is always 0)
@@ -182,10 +192,11 @@ run 16 it was killed for memory at `-j 6` and `-j 3` without swap, when
 `signoff` itself had grown to 19 to 26 GB beside the `rtl` check's Yosys
 processes of up to 17 GB each. The router and the sign-off run need the
 machine to themselves, so `make signoff` from an empty build folder takes
-about 9 h 30 min. In the clean clone of runs 18 and 19 the routers ran
+about 9 h 30 min. In the clean clone of runs 18 to 20 the routers ran
 slower on the same thread count (detailed routing 1 h 36 min, the ECO
-stage 1 h 58 min, ECO round 2 1 h 48 min) and rev A's `signoff run` took
-1 h 46 min, so rev A alone took about 7 h there.
+stage 1 h 58 min, ECO round 2 1 h 48 min, the rev B ECO's first stage
+1 h 45 min); rev A's `signoff run` took 1 h 46 min and rev B's 1 h 29 min,
+and both revisions together took about 11 h 20 min there.
 
 ## Layout
 
