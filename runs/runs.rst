@@ -87,4 +87,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 20B  f1546b0     rev B ECO    +0.9     0        +3.8      \-        0      9,107 um2   clean20.rst (clean clone;
                  to final                                                              databases equal to the rev
                                                                                        B ECO's; SIGNOFF PASS)
+21   db1dd20     detailed     \-       \-       \-        \-        0      \-          run21.rst (new machine,
+                 route                                                                 databases equal to run 16's;
+                                                                                       ECO route probes)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -78,6 +78,10 @@ locked limits outside it, and `record` passed in both against
 runs/signoff.csv. The own checks gave the same results as above
 (`check_clocks` fails in both revisions, the others pass). The three
 runs took about 11 h 20 min together.
+On a new machine, `make detail` from an empty build folder on commit
+`db1dd20` rebuilt the netlist and every database up to detailed routing
+equal byte for byte to run 16's, in 2 h 9 min (run 21, runs/run21.rst);
+the later stages were not run there.
 
 Open:
 - Port-register spread (`check_clocks`): rev A 39.3 ps slow and 34.1 ps
@@ -88,8 +92,17 @@ Open:
   kept guides. The route of the touched nets alone stopped with DRT-1231
   on untouched scan pins in run 15, and in run 16 also in a session of its
   own from a clean database, on a flop far from every change
-  (runs/run16.rst, 5).
-- The rev B budgets do not bind in `signoff` (tool row in signoff/pending);
+  (runs/run16.rst, 5). Run 21 traced the cause to the router reading its
+  own routed database in a new session, not to the ECO's edits: with
+  nothing changed, its first pass stops on the same pin, and its checker
+  finds 956 markers on wires that the route stage left with 0; pin access
+  is the same in every session (runs/run21.rst, 2). Taking up also the
+  97 nets whose stored wires end with zero extension on a gcell line, a
+  copy of the ECO stage routed the touched nets to 0 markers without
+  DRT-1231, but 1,336 other nets got new wires and the route took as long as the full reroute
+  (1 h 18 min); the flow keeps the full reroute (runs/run21.rst, 2.5).
+- The rev B budgets do not bind in `signoff` (tool row in signoff/pending,
+  tried five times with signoff 1.6d, the last on 2026-12-25);
   `check_targets` holds the SDC to them in its place, and the slack check
   times the SDC, which carries them.
 - The clean-checkout build of both revisions ran as three runs of one
@@ -207,6 +220,6 @@ and both revisions together took about 11 h 20 min there.
 | tb/ | testbench, reference model, L2 model, AHB master |
 | flow/ | constraints by mode, one Tcl script per flow stage, pin order files |
 | signoff/ | sign-off configuration, locked limits, pending list |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks; route_probe/ holds the probes of run 21 into the ECO's route |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | run table and run records |
