@@ -146,8 +146,10 @@ after 5 hold swaps on the new wires, and 3 slew pins (run 16's ECO stage:
 ``scripts/route_probe/net_diff.py`` compared the nets of the two DEFs:
 of 66,842 nets, 65,238 kept their pins and wires; 206 are new, 195 have
 other pins (the touched nets), 73 of the 97 were routed again otherwise,
-and 1,336 other nets have other wires, which the router took up where it
-mended the markers that it reads on the routed database.
+and 1,336 other nets are stored with other wires (the comparison is of
+the stored statements, so a wire cut into other pieces counts too); the
+router took them up where it mended the markers that it reads on the
+routed database.
 
 3 What it means
 ===============
@@ -160,7 +162,7 @@ access and the ECO's edits are not the cause.
 
 Taking up the few nets with such ends lets the touched-only route end
 with 0 markers, but it is not the touched nets alone (1,336 other nets
-get new wires), and it saves no time. The flow keeps the reroute of every
+come out with other stored wires), and it saves no time. The flow keeps the reroute of every
 signal wire: changing it would need rev A's ECO rounds, the rev B ECO and
 both sign-off runs again, about 9 h of the machine, and that was not run.
 The pending row ``eco_incremental_route`` stands with this cause.

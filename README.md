@@ -78,6 +78,7 @@ locked limits outside it, and `record` passed in both against
 runs/signoff.csv. The own checks gave the same results as above
 (`check_clocks` fails in both revisions, the others pass). The three
 runs took about 11 h 20 min together.
+
 On a new machine, `make detail` from an empty build folder on commit
 `db1dd20` rebuilt the netlist and every database up to detailed routing
 equal byte for byte to run 16's, in 2 h 9 min (run 21, runs/run21.rst);
@@ -99,8 +100,9 @@ Open:
   is the same in every session (runs/run21.rst, 2). Taking up also the
   97 nets whose stored wires end with zero extension on a gcell line, a
   copy of the ECO stage routed the touched nets to 0 markers without
-  DRT-1231, but 1,336 other nets got new wires and the route took as long as the full reroute
-  (1 h 18 min); the flow keeps the full reroute (runs/run21.rst, 2.5).
+  DRT-1231, but 1,336 other nets came out with other stored wires, and
+  the route took as long as the full reroute (1 h 18 min); the flow keeps
+  the full reroute (runs/run21.rst, 2.5).
 - The rev B budgets do not bind in `signoff` (tool row in signoff/pending,
   tried five times with signoff 1.6d, the last on 2026-12-25);
   `check_targets` holds the SDC to them in its place, and the slack check
