@@ -90,4 +90,8 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 21   db1dd20     detailed     \-       \-       \-        \-        0      \-          run21.rst (new machine,
                  route                                                                 databases equal to run 16's;
                                                                                        ECO route probes)
+22   79053a1     ECO stage    +9.3     0        +0.9      \-        0      \-          run22.rst (probe in a copy
+                 probe                                                                 of the flow: touched nets
+                                                                                       and 424 more routed, 1,252
+                                                                                       neighbours wired otherwise)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

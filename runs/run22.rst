@@ -1,0 +1,144 @@
+.. ----------------------------------------------------------------------
+.. run22.rst   Run 22: where the router's read-back markers lie, and a
+..             route of the touched nets with the marked nets taken up
+.. ----------------------------------------------------------------------
+
+========================================================
+Run record: run 22, ECO route of the touched nets, probe
+========================================================
+
+1 What ran
+==========
+
+Run 22 is a probe into the ECO's route of the touched nets alone (pending
+row ``eco_incremental_route``), on run 21's routed database
+(``8_route.odb`` and ``8_route.def``, equal byte for byte to run 16's;
+runs/run21.rst, 1) on the same machine. The flow is unchanged and no
+database of the flow was written again. The scripts are in
+``scripts/route_probe/``; the route ran in a copy of the flow with
+``eco_touched.patch`` applied, at 12 threads.
+
+2 The read-back markers lie on worker-box edges
+===============================================
+
+Run 21 found 956 markers when the router's checker read the routed
+database in a new session (``check_drc.tcl``), where the route stage had
+ended with 0. ``marker_boxes.py`` sets them against the gcell grid of the
+routed DEF (0.57 um) and the worker boxes of the router's first pass
+(7 gcells, 3.99 um):
+
+=========================  =======  ================  ==================
+Type                       Markers  Within 35 nm of   On a worker-box
+                                    a gcell line      edge
+=========================  =======  ================  ==================
+end-of-line keep-out       661      627               617
+metal spacing              157      157               157
+end-of-line spacing        68       68                68
+corner spacing             44       44                44
+minimum width              25       25                25
+short                      1        1                 1
+all                        956      922               912
+=========================  =======  ================  ==================
+
+Of the 922 markers near a gcell line, 843 lie on a line whose index is a
+multiple of 7; the other six residues hold 0 to 21 each. Spread at
+random, about a quarter of the markers would lie within 35 nm of some
+gcell line and a seventh of those on a box edge. So 912 of the 956 are
+where the router joins the wires of neighbouring worker boxes, the same
+place as the zero-extension end of the DRT-1231 pin in run 21 (x =
+155.610 um, gcell line 273 = 39 x 7). 889 markers name one net as their
+only source. The sign-off's ``drc`` check, which reads the GDS, passed on
+databases of this router (runs 17 and 20); whether the 912 are shapes
+that the route stage's per-box checks do not see, or shapes that the
+checker builds otherwise when it reads them back, was not settled.
+
+3 Route of the touched nets with the marked nets taken up
+=========================================================
+
+Run 21's touched-only route (the 404 touched nets and the 97 nets with
+zero-extension ends on gcell lines taken up) ended with 0 markers, but
+1,336 untouched nets came out with other stored wires. If those were the
+router mending the read-back markers, taking up the marked nets too would
+leave the other nets alone. So a copy of the ECO stage ran with
+``ECO_EXTRA_NETS`` naming 424 nets: the 97, and the 329 nets that the 956
+markers name (``marker_boxes.py``), 2 of them in both; 422 of the 424 are
+not among the touched nets. The ECO's edits were those of run 16's and
+run 21's ECO stage (86 cells to SLVT, 8 hold swaps, 206 cells added and
+1 resized).
+
+=====  ========  ===========
+Pass   Markers   Time
+=====  ========  ===========
+1      5,326     22 min 2 s
+2      2,194     23 min 3 s
+3      2,130     14 min 17 s
+4      19        14 min 17 s
+5      4         1 min 2 s
+6      4         35 s
+7      0         3 min 24 s
+=====  ========  ===========
+
+Markers are the router's count at the end of each pass (DRT-0199).
+
+The route took 1 h 18 min 43 s (peak 38.2 GB), as long as run 21's
+touched-only route and run 16's reroute of every net. The stage ended with
+0 router markers, as it began; after the 5 hold swaps on the new wires,
+setup +9.3 ps, hold +0.9 ps and 3 electrical violations (the stage's
+summary). No DRT-1231 came.
+
+``rewired_nets.py`` compares the routed DEFs before and after, for run 22
+and for run 21's touched-only route (``9_eco.def`` written from each
+route's ``9_eco.odb``):
+
+======================================  ================  ================
+                                        Run 21 (97 nets   Run 22 (424 nets
+                                        taken up)         taken up)
+======================================  ================  ================
+Touched nets (new, or other pins)       401               401
+Other nets with other wire statements   1,336             1,344
+- the same wires, cut otherwise         89                89
+- other patches alone                   2                 3
+- wired otherwise                       1,245             1,252
+Of these, overlapping the bounding      849               1,203
+box of a touched or taken-up net
+- within 4 um of one                    229               42
+- within 8 um of one                    118               7
+- within 20 um of one                   49                0
+- further                               0                 0
+======================================  ================  ================
+
+The ECO stage counts 404 touched nets; the comparison counts the nets
+that are new or whose pins differ in the DEF, 401.
+
+1,209 of run 22's 1,252 nets wired otherwise are also among run 21's
+1,245. Taking up the 329 marked nets as well thus changed neither the
+count nor, for the most part, the set of untouched nets that the router
+wires otherwise, and each of them lies within 8 um of a net that the route
+took up (within 20 um in run 21). They are the neighbours of the new and
+taken-up wires that the router's later passes rip up and route again to
+clear the markers that the new wires make, not nets that it mends after
+reading them back.
+
+4 What it means
+===============
+
+- The route of the touched nets in a new session ends with 0 markers once
+  the nets whose stored wires end with zero extension on a gcell line are
+  taken up too (runs 21 and 22); the read-back markers need not be.
+- The untouched nets that come out wired otherwise, about 1,250 of 66,842
+  in both runs, are neighbours of the routed nets, within one or two worker
+  boxes. The options of this OpenROAD's ``detailed_route`` hold none that
+  keeps them as they are (marking their wires FIXED was not tried), so a
+  route of the touched nets alone, as the pending row's target asks, is
+  not reached; the change stays local to the ECO's edits.
+- It saves no time: the router's first three passes visit the whole block
+  whatever is left to route.
+- The flow keeps the reroute of every signal wire, which the sign-off runs
+  of both revisions used; adopting the local route would need rev A's ECO
+  rounds, the rev B ECO and both sign-off runs again (about 9 h), and that
+  was not run. The pending row ``eco_incremental_route`` stands, with this
+  run in its text.
+
+Reports read for this record: the stage's log and ``9_eco_summary.txt``,
+the outputs of ``marker_boxes.py`` and ``rewired_nets.py`` quoted above.
+Nothing of the sign-off was run.

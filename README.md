@@ -84,6 +84,10 @@ On a new machine, `make detail` from an empty build folder on commit
 equal byte for byte to run 16's, in 2 h 9 min (run 21, runs/run21.rst);
 the later stages were not run there.
 
+Run 22 (runs/run22.rst) probed the ECO's route of the touched nets on run
+21's routed database, in a copy of the flow; the flow and its databases
+are unchanged.
+
 Open:
 - Port-register spread (`check_clocks`): rev A 39.3 ps slow and 34.1 ps
   fast, rev B 38.4 and 33.6 ps, against 30 ps, after three attempts; the
@@ -101,10 +105,16 @@ Open:
   97 nets whose stored wires end with zero extension on a gcell line, a
   copy of the ECO stage routed the touched nets to 0 markers without
   DRT-1231, but 1,336 other nets came out with other stored wires, and
-  the route took as long as the full reroute (1 h 18 min); the flow keeps
-  the full reroute (runs/run21.rst, 2.5).
+  the route took as long as the full reroute (1 h 18 min). Run 22 found
+  912 of the 956 read-back markers on the edges of the router's worker
+  boxes; taking up the 329 nets that they name as well changed nothing:
+  1,252 untouched nets were wired otherwise, each within 8 um of a routed
+  net, since the router rips up the neighbours of new wires and has no
+  option that keeps them (runs/run22.rst). The flow keeps the full
+  reroute.
 - The rev B budgets do not bind in `signoff` (tool row in signoff/pending,
-  tried five times with signoff 1.6d, the last on 2026-12-25);
+  tried six times with signoff 1.6d, the last at 13:51 UTC on
+  2026-12-25);
   `check_targets` holds the SDC to them in its place, and the slack check
   times the SDC, which carries them.
 - The clean-checkout build of both revisions ran as three runs of one
@@ -222,6 +232,6 @@ and both revisions together took about 11 h 20 min there.
 | tb/ | testbench, reference model, L2 model, AHB master |
 | flow/ | constraints by mode, one Tcl script per flow stage, pin order files |
 | signoff/ | sign-off configuration, locked limits, pending list |
-| scripts/ | the project's own checks; route_probe/ holds the probes of run 21 into the ECO's route |
+| scripts/ | the project's own checks; route_probe/ holds the probes of runs 21 and 22 into the ECO's route |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | run table and run records |
