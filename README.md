@@ -184,8 +184,8 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `81e30d3`, with an empty HOME, it printed
-"4 passed, 0 failed" after 14 min 49 s on this 15-core machine (a new one
+steps. On a clean clone of commit `5d923c5`, with an empty HOME, it printed
+"4 passed, 0 failed" after 17 min 10 s on this 15-core machine (a new one
 since the runs before run 21), with the machine to itself.
 
 ## Build
