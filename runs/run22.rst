@@ -15,8 +15,10 @@ row ``eco_incremental_route``), on run 21's routed database
 (``8_route.odb`` and ``8_route.def``, equal byte for byte to run 16's;
 runs/run21.rst, 1) on the same machine. The flow is unchanged and no
 database of the flow was written again. The scripts are in
-``scripts/route_probe/``; the route ran in a copy of the flow with
-``eco_touched.patch`` applied, at 12 threads.
+``scripts/route_probe/``. Three routes of the ECO stage's edits ran in
+copies of the flow, one at a time, at 12 threads: section 3's with
+``eco_touched.patch`` applied, section 4's with ``eco_fixed.patch`` on
+top of it.
 
 2 The read-back markers lie on worker-box edges
 ===============================================
@@ -119,7 +121,63 @@ taken-up wires that the router's later passes rip up and route again to
 clear the markers that the new wires make, not nets that it mends after
 reading them back.
 
-4 What it means
+4 Route of the touched nets with every other wire FIXED
+======================================================
+
+The router rips up no net whose stored wire is FIXED, and treats its
+wires as given. ``wire_type.tcl`` writes a net's wire again op by op with
+another wire type (points, extensions, vias, junctions, rules and pin
+links as they were; patch offsets from ``wire_rects.py``, since the
+database's wire decoder gives them to no script). Marking every signal
+net of ``8_route.odb`` FIXED and then ROUTED again wrote a DEF equal byte
+for byte to ``8_route.def`` but for its header. The copy of the ECO stage
+with ``eco_touched.patch`` then marked every net that it did not take up
+FIXED before the detailed route, to mark them ROUTED again after it.
+
+4.1 The touched nets alone
+--------------------------
+
+With the 404 touched nets taken up and 66,601 wires FIXED, the first pass
+reported 247 markers at 30% of the block and 657 at 80 and 90% (1,781 at
+90% in run 21's route of the unchanged database), and stopped after
+22 minutes with ``DRT-1231`` on ``u_line_queue.g_entry[0].data[453]_reg/SE``,
+the pin of run 21. The stage took up that pin's net and began again; the
+second attempt was stopped by hand, since each further stop would cost a
+pass of about 25 minutes. So FIXED wires do not keep the router from
+reading a zero-extension end as a connection (runs/run21.rst, 2.4).
+
+4.2 The touched nets and the 97 zero-extension nets
+---------------------------------------------------
+
+With the 404 touched nets and the 97 nets with zero-extension ends on
+gcell lines taken up, and the other 66,504 wires FIXED:
+
+=====  ==========================  ========  ===========
+Pass   Kind                        Markers   Time
+=====  ==========================  ========  ===========
+1      optimization                1,175     25 min 27 s
+2      optimization                55        19 min 53 s
+3      optimization                42        1 min 51 s
+4      guides tiles                13        6 min 56 s
+5      guides tiles                13        20 s
+6      stubborn tiles              12        4 min 16 s
+7      guides tiles                12        20 s
+8      stubborn tiles              12        5 min 5 s
+11     guides tiles                12        21 s
+12     stubborn tiles              12        4 min 35 s
+16     guides tiles                12        18 s
+=====  ==========================  ========  ===========
+
+(Pass numbers are the router's iteration numbers plus one.) No
+``DRT-1231`` came, and the markers fell to 55 after two passes, where the
+routes without FIXED wires still had more than 2,000 (section 3; run 21).
+But 12 markers stayed from the sixth pass on, and the route was stopped by
+hand in its seventeenth pass, after about 1 h 10 min of routing, since the
+router's passes run on to its end iteration whatever is left. The 12 are
+where the nets that may move cannot clear the FIXED wires; which nets
+they name was not read, since a stopped route writes no marker report.
+
+5 What it means
 ===============
 
 - The route of the touched nets in a new session ends with 0 markers once
@@ -128,17 +186,23 @@ reading them back.
 - The untouched nets that come out wired otherwise, about 1,250 of 66,842
   in both runs, are neighbours of the routed nets, within one or two worker
   boxes. The options of this OpenROAD's ``detailed_route`` hold none that
-  keeps them as they are (marking their wires FIXED was not tried), so a
-  route of the touched nets alone, as the pending row's target asks, is
-  not reached; the change stays local to the ECO's edits.
+  keeps them as they are; without FIXED wires, a route of the touched nets
+  alone, as the pending row's target asks, is not reached, and the change
+  stays local to the ECO's edits.
 - It saves no time: the router's first three passes visit the whole block
   whatever is left to route.
+- With every other wire FIXED, the router leaves the untouched nets as
+  they are and clears all but 12 markers in two passes, but it cannot
+  clear those 12 (section 4.2). A route that takes up, and routes again,
+  the nets that such markers name, and fixes the rest, has not been
+  tried.
 - The flow keeps the reroute of every signal wire, which the sign-off runs
   of both revisions used; adopting the local route would need rev A's ECO
   rounds, the rev B ECO and both sign-off runs again (about 9 h), and that
   was not run. The pending row ``eco_incremental_route`` stands, with this
   run in its text.
 
-Reports read for this record: the stage's log and ``9_eco_summary.txt``,
-the outputs of ``marker_boxes.py`` and ``rewired_nets.py`` quoted above.
+Reports read for this record: the stages' logs, ``9_eco_summary.txt`` of
+section 3's route, the outputs of ``marker_boxes.py`` and
+``rewired_nets.py`` quoted above.
 Nothing of the sign-off was run.
