@@ -101,20 +101,13 @@ proc route_probe::set_wire_type {net type} {
     foreach entry $ops {
         set args [lrange $entry 1 end]
         switch -- [lindex $entry 0] {
-            path {
-                lassign $args layer rule
+            path - junction {
+                # A path begins on a layer, a junction at an earlier point
+                lassign $args start rule
                 if {$rule eq ""} {
-                    $encoder newPath $layer $type
+                    $encoder newPath $start $type
                 } else {
-                    $encoder newPath $layer $type $rule
-                }
-            }
-            junction {
-                lassign $args junction rule
-                if {$rule eq ""} {
-                    $encoder newPath $junction $type
-                } else {
-                    $encoder newPath $junction $type $rule
+                    $encoder newPath $start $type $rule
                 }
             }
             point   { $encoder addPoint {*}$args }
