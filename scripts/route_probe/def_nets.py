@@ -1,4 +1,6 @@
-"""The lines of the NETS section of a DEF file, for the route probes."""
+"""The NETS section of a DEF file, for the route probes."""
+
+import re
 
 
 def nets_lines(path):
@@ -12,3 +14,23 @@ def nets_lines(path):
                 return
             elif in_nets:
                 yield line
+
+
+def net_statements(path):
+    """Yields each net's name and its whole statement as one line."""
+    name, lines = None, []
+    for line in nets_lines(path):
+        text = line.strip()
+        if text.startswith('- '):
+            name, lines = text.split()[1], [text]
+        else:
+            lines.append(text)
+        if text.endswith(';') and name:
+            yield name, ' '.join(lines)
+            name = None
+
+
+def route_text(statement):
+    """The routing of a net statement, from its + ROUTED to its end."""
+    route = statement.split('+ ROUTED', 1)[1] if '+ ROUTED' in statement else ''
+    return re.split(r'\+ USE|\+ NONDEFAULTRULE|;', route)[0]

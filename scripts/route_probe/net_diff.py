@@ -10,26 +10,17 @@ counted apart. Exits with 1 when either file holds no net.
 import re
 import sys
 
-from def_nets import nets_lines
+from def_nets import net_statements, route_text
 
 
 def read_nets(path):
-    nets, name, lines = {}, None, []
-    for line in nets_lines(path):
-        text = line.strip()
-        if text.startswith('- '):
-            name, lines = text.split()[1], [text]
-        else:
-            lines.append(text)
-        if text.endswith(';') and name:
-            whole = ' '.join(lines)
-            head = re.split(r'\+ ROUTED|\+ USE', whole)[0]
-            pins = tuple(sorted(re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)))
-            route = whole.split('+ ROUTED', 1)[1] if '+ ROUTED' in whole else ''
-            route = re.split(r'\+ USE|\+ NONDEFAULTRULE|;', route)[0]
-            wires = tuple(sorted(p.strip() for p in route.split('NEW') if p.strip()))
-            nets[name] = (pins, wires)
-            name = None
+    nets = {}
+    for name, whole in net_statements(path):
+        head = re.split(r'\+ ROUTED|\+ USE', whole)[0]
+        pins = tuple(sorted(re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)))
+        route = route_text(whole)
+        wires = tuple(sorted(p.strip() for p in route.split('NEW') if p.strip()))
+        nets[name] = (pins, wires)
     if not nets:
         sys.exit(f'{path}: no net found')
     return nets

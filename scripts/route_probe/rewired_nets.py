@@ -19,7 +19,7 @@ import collections
 import re
 import sys
 
-from def_nets import nets_lines
+from def_nets import net_statements, route_text
 from net_diff import read_nets
 
 POINT = re.compile(r'\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(-?\d+))?\s*\)')
@@ -30,19 +30,7 @@ BANDS = ((0, 'overlapping'), (4000, 'within 4 um'), (8000, 'within 8 um'),
 
 def routes(path, wanted):
     """Route text of each wanted net."""
-    found, name, lines = {}, None, []
-    for line in nets_lines(path):
-        text = line.strip()
-        if text.startswith('- '):
-            name, lines = text.split()[1], [text]
-        else:
-            lines.append(text)
-        if text.endswith(';') and name:
-            if name in wanted:
-                whole = ' '.join(lines)
-                route = whole.split('+ ROUTED', 1)[1] if '+ ROUTED' in whole else ''
-                found[name] = re.split(r'\+ USE|\+ NONDEFAULTRULE|;', route)[0]
-            name = None
+    found = {name: route_text(whole) for name, whole in net_statements(path) if name in wanted}
     missing = wanted - set(found)
     if missing:
         sys.exit(f'{path}: {len(missing)} listed nets not found, such as {sorted(missing)[0]}')
