@@ -17,8 +17,8 @@ runs/run21.rst, 1) on the same machine. The flow is unchanged and no
 database of the flow was written again. The scripts are in
 ``scripts/route_probe/``. Three routes of the ECO stage's edits ran in
 copies of the flow, one at a time, at 12 threads: section 3's with
-``eco_touched.patch`` applied, section 4's with ``eco_fixed.patch`` on
-top of it.
+``eco_touched.patch`` applied, section 4's three with ``eco_fixed.patch``
+on top of it.
 
 2 The read-back markers lie on worker-box edges
 ===============================================
@@ -122,7 +122,7 @@ clear the markers that the new wires make, not nets that it mends after
 reading them back.
 
 4 Route of the touched nets with every other wire FIXED
-======================================================
+=======================================================
 
 The router rips up no net whose stored wire is FIXED, and treats its
 wires as given. ``wire_type.tcl`` writes a net's wire again op by op with
@@ -174,8 +174,30 @@ routes without FIXED wires still had more than 2,000 (section 3; run 21).
 But 12 markers stayed from the sixth pass on, and the route was stopped by
 hand in its seventeenth pass, after about 1 h 10 min of routing, since the
 router's passes run on to its end iteration whatever is left. The 12 are
-where the nets that may move cannot clear the FIXED wires; which nets
-they name was not read, since a stopped route writes no marker report.
+where the nets that may move cannot clear the FIXED wires; a stopped
+route writes no marker report, so the next route read them.
+
+4.3 The 12 markers
+------------------
+
+The same route with the router's end iteration at 6 (``ECO_END_ITER=6``)
+went through the same passes to the same counts (1,175, 55, 42, 13, 13,
+12) and ended after its sixth pass with 12 markers; the stage then
+stopped, as it must with more markers than before, and wrote
+``9_eco_failed.odb`` and the marker report:
+
+- 8 shorts on M2, each between one of the nets of the 206 cells that the
+  ECO added and one FIXED untouched net;
+- at one spot, a metal spacing and 3 end-of-line keep-out markers on M2
+  between a new net and a FIXED net.
+
+So all 12 lie where a new cell's wires on M2 meet another net's FIXED
+wire, which the router may not move. Of the untouched nets, ``net_diff.py``
+and ``rewired_nets.py`` on the DEF of ``9_eco_failed.odb`` found 2 with
+other wires (``net10773`` and ``u_data_col2.chain[413]``, both overlapping
+a routed net); why these two changed, with FIXED wires, was not read. The
+other 66,502 untouched nets kept their stored wires statement for
+statement.
 
 5 What it means
 ===============
@@ -192,10 +214,12 @@ they name was not read, since a stopped route writes no marker report.
 - It saves no time: the router's first three passes visit the whole block
   whatever is left to route.
 - With every other wire FIXED, the router leaves the untouched nets as
-  they are and clears all but 12 markers in two passes, but it cannot
-  clear those 12 (section 4.2). A route that takes up, and routes again,
-  the nets that such markers name, and fixes the rest, has not been
-  tried.
+  they are (all but 2 of 66,504) and clears all but 12 markers in two
+  passes, but it cannot clear those 12, each between a new net and a
+  FIXED wire on M2 (sections 4.2 and 4.3). A route that then takes up the
+  9 untouched nets that such markers name and routes again with the rest
+  FIXED has not been tried; nor has it been tried on ECO rounds 2 and 3
+  or on the rev B ECO.
 - The flow keeps the reroute of every signal wire, which the sign-off runs
   of both revisions used; adopting the local route would need rev A's ECO
   rounds, the rev B ECO and both sign-off runs again (about 9 h), and that
@@ -203,6 +227,6 @@ they name was not read, since a stopped route writes no marker report.
   run in its text.
 
 Reports read for this record: the stages' logs, ``9_eco_summary.txt`` of
-section 3's route, the outputs of ``marker_boxes.py`` and
+section 3's route, the marker report of section 4.3, the outputs of ``marker_boxes.py`` and
 ``rewired_nets.py`` quoted above.
 Nothing of the sign-off was run.

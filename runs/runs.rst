@@ -94,4 +94,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  probe                                                                 of the flow: touched nets
                                                                                        and 424 more routed, 1,252
                                                                                        neighbours wired otherwise)
+22   79053a1     ECO probe,   \-       \-       \-        \-        12     \-          run22.rst (other wires FIXED:
+                 other wires                                                           2 of 66,504 untouched nets
+                 FIXED                                                                 changed; 12 markers on M2)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -85,7 +85,7 @@ equal byte for byte to run 16's, in 2 h 9 min (run 21, runs/run21.rst);
 the later stages were not run there.
 
 Run 22 (runs/run22.rst) probed the ECO's route of the touched nets on run
-21's routed database, in copies of the flow (three routes, two of them
+21's routed database, in copies of the flow (four routes, two of them
 stopped by hand); the flow and its databases are unchanged.
 
 Open:
@@ -112,9 +112,11 @@ Open:
   net, since the router rips up the neighbours of new wires and has no
   option that keeps them. With every other net's wire rewritten as
   FIXED, which the router leaves alone, and the 97 nets taken up, the
-  route fell from 1,175 markers to 55 in two passes without DRT-1231, but
-  12 markers stayed from the sixth pass on, and it was stopped
-  (runs/run22.rst, 4). The flow keeps the full reroute.
+  route fell from 1,175 markers to 55 in two passes without DRT-1231 and
+  kept all but 2 of the 66,504 untouched nets as they were, but 12
+  markers stayed, each between a new cell's net and a FIXED wire on M2
+  (runs/run22.rst, 4); taking up the nets that they name and routing
+  again was not tried. The flow keeps the full reroute.
 - The rev B budgets do not bind in `signoff` (tool row in signoff/pending,
   tried six times with signoff 1.6d, the last at 13:51 UTC on
   2026-12-25);
