@@ -189,10 +189,9 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `12ab5b9`, with an empty HOME, it printed
-"4 passed, 0 failed" after 15 min 35 s on this 15-core machine (a new one
-since the runs before run 21), beside a 12-thread probe route of run 22;
-alone on the machine, commit `5d923c5` took 17 min 10 s.
+steps. On a clean clone of commit `8052f7c`, with an empty HOME, it printed
+"4 passed, 0 failed" after 12 min 11 s on this 15-core machine (a new one
+since the runs before run 21), with the machine to itself.
 
 ## Build
 
