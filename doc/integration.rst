@@ -293,3 +293,98 @@ the feed rows of section 9.3 in its own coordinates. A copy mirrored about
 the vertical axis keeps those rows, while a copy mirrored about the
 horizontal axis moves them and must be checked against the top's straps.
 Either copy must be placed with its pins on the top's routing tracks.
+
+10 Errata
+=========
+
+The known faults of the frozen RTL that the tile's software must work around
+are listed in the following table. Both revisions carry the same logic, so
+every erratum applies to rev A and rev B.
+
+========================  ================================================  =========
+Erratum                   Effect                                            Revisions
+========================  ================================================  =========
+``slow_core_invalidate``  INVALIDATE reads 0 before the requested walk has  A and B
+                          run, after a fabric reset with ``clk`` below
+                          about 267 MHz
+========================  ================================================  =========
+
+10.1 slow_core_invalidate
+-------------------------
+
+The fault needs all of the following conditions:
+
+* The ``clk`` period is longer than 1.5 ``hclk`` periods, which is below
+  about 267 MHz with ``hclk`` at 400 MHz.
+* ``hresetn`` is asserted alone while a walk that software started through
+  INVALIDATE is in progress. The walk ends within three ``clk`` cycles after
+  the first ``hclk`` edge at which ``hresetn`` is low, or ended just before
+  it while its acknowledge is still raised.
+* Software writes a start to INVALIDATE in the first few ``hclk`` cycles
+  after ``hresetn`` is released.
+
+The fabric side of the invalidate handshake returns to idle at the reset. The
+core side sees the withdrawn request only through its two-stage synchronizer,
+and a walk that ends before then raises the acknowledge of the old request.
+The fabric side holds a new start for three ``hclk`` cycles so that such an
+acknowledge is seen first. This covers it only while two ``clk`` periods are
+shorter than three ``hclk`` periods. With a slower ``clk`` the old
+acknowledge arrives after the new request has been raised, and ends it.
+
+Software sees the start taken and INVALIDATE reading 1, but the register
+reads 0 again within about ten ``hclk`` cycles, before the walk that the
+start requested has run. That walk then runs later, while the register
+already reads 0, or does not run at all, so software cannot tell when the
+tags have been cleared. In the second case the lines allocated after the old
+walk stay valid, and the procedure of section 7.4 of the Talus-IC interface
+specification no longer ensures that only new code is delivered after the
+redirect.
+
+In the same window, a start written just after INVALIDATE has read 0 can meet
+the old acknowledge and be ignored, as a start is ignored while the register
+reads 1. The acknowledge shows for about one ``hclk`` cycle, so a read can
+miss it. The testbench sees this at ``clk`` periods from 2.6 ns (about
+385 MHz) upward and not at 2.0 ns or below, so this part of the erratum is
+not confined to the clocks named above.
+
+After every fabric reset, software must wait at least N ``hclk`` cycles,
+counted from the first ``hclk`` edge at which ``hresetn`` is high, before it
+reads INVALIDATE ahead of a new start. It then follows section 7.4 of the
+interface specification. It waits for bit 0 to read 0, writes the start, and
+waits for bit 0 to read 0 again. N follows from the periods of the two
+clocks::
+
+    N = ceil(4 x Tclk / Thclk) + 3
+
+The old acknowledge is withdrawn, and seen as withdrawn by the fabric side, no
+later than 4 ``clk`` cycles and 3 ``hclk`` cycles after the first ``hclk``
+edge at which ``hresetn`` is low. These are the two synchronizer stages in
+each direction, one more cycle in each for a first stage that resolves late,
+and one ``clk`` cycle for the core to drop the acknowledge. After that no
+acknowledge of the old request can arrive, so a read of 0 is final and the
+start is taken. Counting from the release of ``hresetn`` adds at least one
+``hclk`` cycle of margin. The wait costs little at any clock, so software can
+apply it at every clock ratio. The values of N with ``hclk`` at 400 MHz are
+given in the following table.
+
+=========  ===========  ===========
+``clk``    Period       N (cycles)
+=========  ===========  ===========
+850 MHz    1.176 ns     5
+267 MHz    3.75 ns      9
+200 MHz    5 ns         11
+125 MHz    8 ns         16
+100 MHz    10 ns        19
+83 MHz     12 ns        23
+=========  ===========  ===========
+
+The testbench run ``invalidate_workaround`` applies the workaround at a
+``clk`` period of 10 ns, with fabric resets at 28 positions across the end
+of a walk. It checks that INVALIDATE reads 1 in the reads that follow every
+start, and that a line held in L2 during the walk misses afterwards if, and
+only if, INVALIDATE read 1 while it was held. The run passes, and it fails
+when the wait is left out. The run ``fabric_reset`` at the same clock, which
+writes the start in the first cycle after the reset, still fails and stays
+open in the sign-off. Both runs are made by ``make sim-errata``. The
+sign-off's bench already holds its limit of twelve runs, so it does not run
+them.

@@ -22,7 +22,37 @@ BENCH_FLAGS   := --binary --timing --timescale 1ns/1ps --top-module $(BENCH_TOP)
 BENCH_RUNS_PY := import json; d = json.load(open("design.json")); \
                  [print(" ".join(a.split()), "+period_ns=%s" % d["clocks"][0]["period_ns"]) for a in d["bench"]["plusargs"]]
 
-.PHONY: sim sim-build
+# Runs kept out of design.json, whose list is at the sign-off's limit of
+# twelve. The first applies the workaround of erratum slow_core_invalidate
+# and must pass. The second shows the fault and fails until the RTL changes.
+BENCH_ERRATA  := "+test=invalidate_workaround +seed=7 +slow_core_ns=10" \
+                 "+test=fabric_reset +seed=7 +slow_core_ns=10"
+BENCH_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+# Runs the lines of file $(1) with logs in folder $(2); every run must end
+# with BENCH PASS
+define bench_runs
+failed=0; \
+while IFS= read -r arguments; do \
+  name=$$(echo "$$arguments" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'); \
+  log=$(2)/$$name.log; \
+  start=$$(date +%s%N); \
+  $(BENCH_BINARY) $$arguments > $$log 2>&1 < /dev/null || true; \
+  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+  last=$$(grep -v '^- ' $$log | tail -n 1); \
+  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+    printf '%-28s pass  %6d ms\n' "$$name" "$$milliseconds"; \
+  else \
+    printf '%-28s FAIL  %6d ms  (%s)\n' "$$name" "$$milliseconds" "$$log"; \
+    grep -m 3 'BENCH' $$log || tail -n 3 $$log; \
+    failed=1; \
+  fi; \
+done < $(1); \
+grep -h '^FIGURE' $(2)/*.log | sort -u || true; \
+exit $$failed
+endef
+
+.PHONY: sim sim-build sim-errata
 
 sim-build: $(BENCH_BINARY)
 
@@ -31,25 +61,12 @@ $(BENCH_BINARY): $(BENCH_FILES) design.json tb/bench.mk
 	@mkdir -p $(BENCH_BUILD)
 	verilator $(BENCH_FLAGS) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || { tail -40 $(BENCH_BUILD)/build.log; exit 1; }
 
-# Every run must end with BENCH PASS
 sim: $(BENCH_BINARY)
 	@python3 -c '$(BENCH_RUNS_PY)' > $(BENCH_BUILD)/runs.txt
 	@test -s $(BENCH_BUILD)/runs.txt || { echo "sim: no bench plusargs in design.json"; exit 1; }
-	@failed=0; \
-	while IFS= read -r arguments; do \
-	  name=$$(echo "$$arguments" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'); \
-	  log=$(BENCH_BUILD)/$$name.log; \
-	  start=$$(date +%s%N); \
-	  $(BENCH_BINARY) $$arguments > $$log 2>&1 < /dev/null || true; \
-	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    printf '%-28s pass  %6d ms\n' "$$name" "$$milliseconds"; \
-	  else \
-	    printf '%-28s FAIL  %6d ms  (%s)\n' "$$name" "$$milliseconds" "$$log"; \
-	    grep -m 3 'BENCH' $$log || tail -n 3 $$log; \
-	    failed=1; \
-	  fi; \
-	done < $(BENCH_BUILD)/runs.txt; \
-	grep -h '^FIGURE' $(BENCH_BUILD)/*.log | sort -u || true; \
-	exit $$failed
+	@$(call bench_runs,$(BENCH_BUILD)/runs.txt,$(BENCH_BUILD))
+
+sim-errata: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_BUILD)/errata
+	@printf '%s +period_ns=$(BENCH_PERIOD)\n' $(BENCH_ERRATA) > $(BENCH_BUILD)/errata/runs.txt
+	@$(call bench_runs,$(BENCH_BUILD)/errata/runs.txt,$(BENCH_BUILD)/errata)

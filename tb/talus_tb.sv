@@ -1949,14 +1949,8 @@ module talus_tb;
   // INVALIDATE read during the hold must agree with that line's next lookup.
   real slow_core_ns = 3.2;
 
-  task automatic slow_core_walk_reset(input int offset, input realtime request_delay, output bit taken);
-    logic [25:0] line;
-    logic [31:0] value;
-    realtime     start;
-    int          requests;
-    string       what;
-
-    what = $sformatf("slow core, fabric reset %0d hclk cycles before the walk's first miss", offset);
+  // An invalidate walk is started with a fresh line that L2 will hold
+  task automatic start_held_walk(output logic [25:0] line, output realtime start);
     quiesce();
     line             = random_filler_line();
     u_l2.hold_accept = 1'b1;
@@ -1965,24 +1959,28 @@ module talus_tb;
     #(hclk_drive_ns());
     u_ahb.write_register(INVALIDATE, 32'd1);
     start = $realtime;
-    fork
-      begin
-        cycles(10);
-        ready_percent = 100;
-        redirect(line_address(line));
-      end
-      begin
-        while ($realtime < start + request_delay - offset * hclk_period_ns) begin
-          @(posedge hclk);
-        end
-        u_ahb.start_reset(1);
-        void'(u_ahb.enqueue(1'b1, AHB_NONSEQ, INVALIDATE, 1'b1, 3'b010, 32'd1, ANY_OKAY, '0));
-        void'(u_ahb.enqueue(1'b1, AHB_NONSEQ, CTRL, 1'b1, 3'b010, 32'd1, ANY_OKAY, '0));
-        u_ahb.wait_idle();
-      end
-    join
+  endtask
 
-    // The walk has ended once A is requested; the request stays held
+  task automatic redirect_into_walk(input logic [25:0] line);
+    cycles(10);
+    ready_percent = 100;
+    redirect(line_address(line));
+  endtask
+
+  // Fabric reset offset hclk cycles ahead of the walk's first miss
+  task automatic reset_before_miss(input realtime start, input realtime request_delay, input int offset);
+    while ($realtime < start + request_delay - offset * hclk_period_ns) begin
+      @(posedge hclk);
+    end
+    u_ahb.start_reset(1);
+  endtask
+
+  // A held after the walk: INVALIDATE busy during the hold must mean that
+  // the walk waited for A's fill and cleared it
+  task automatic held_walk_outcome(input logic [25:0] line, input string what, output bit taken);
+    logic [31:0] value;
+    int          requests;
+
     wait_request_waiting(400, what);
     if (u_l2.waiting_line != line) begin
       report_error($sformatf("%s: request for line %07h, expected %07h", what, u_l2.waiting_line, line));
@@ -2010,26 +2008,32 @@ module talus_tb;
     end
   endtask
 
-  task automatic slow_core_walk_resets();
+  task automatic slow_core_walk_reset(input int offset, input realtime request_delay, output bit taken);
     logic [25:0] line;
-    real         nominal;
     realtime     start;
-    realtime     request_delay;
-    string       outcomes;
-    int          taken_count;
-    bit          taken;
-    int          first;
-    int          last;
+    string       what;
 
-    nominal = clk_period_ns;
-    first   = int'(8.0 * slow_core_ns / hclk_period_ns);
-    last    = int'(slow_core_ns / hclk_period_ns) + 1;
-    set_core_period(slow_core_ns);
-    fast_l2();
-    u_ahb.write_register(CTRL, 32'd1);
-    cycles(8);
+    what = $sformatf("slow core, fabric reset %0d hclk cycles before the walk's first miss", offset);
+    start_held_walk(line, start);
+    fork
+      redirect_into_walk(line);
+      begin
+        reset_before_miss(start, request_delay, offset);
+        void'(u_ahb.enqueue(1'b1, AHB_NONSEQ, INVALIDATE, 1'b1, 3'b010, 32'd1, ANY_OKAY, '0));
+        void'(u_ahb.enqueue(1'b1, AHB_NONSEQ, CTRL, 1'b1, 3'b010, 32'd1, ANY_OKAY, '0));
+        u_ahb.wait_idle();
+      end
+    join
 
-    // Time from a start to the first miss of a redirect during its walk
+    // The walk has ended once A is requested; the request stays held
+    held_walk_outcome(line, what, taken);
+  endtask
+
+  // Time from a start to the first miss of a redirect during its walk
+  task automatic walk_miss_delay(output realtime request_delay);
+    logic [25:0] line;
+    realtime     start;
+
     quiesce();
     line             = random_filler_line();
     u_l2.hold_accept = 1'b1;
@@ -2045,6 +2049,25 @@ module talus_tb;
     request_delay    = $realtime - start;
     u_l2.hold_accept = 1'b0;
     wait_invalidate_done(400, "slow core walk");
+  endtask
+
+  task automatic slow_core_walk_resets();
+    real         nominal;
+    realtime     request_delay;
+    string       outcomes;
+    int          taken_count;
+    bit          taken;
+    int          first;
+    int          last;
+
+    nominal = clk_period_ns;
+    first   = int'(8.0 * slow_core_ns / hclk_period_ns);
+    last    = int'(slow_core_ns / hclk_period_ns) + 1;
+    set_core_period(slow_core_ns);
+    fast_l2();
+    u_ahb.write_register(CTRL, 32'd1);
+    cycles(8);
+    walk_miss_delay(request_delay);
 
     // Reset positions over the last core cycles of the walk
     outcomes    = "";
@@ -2203,6 +2226,92 @@ module talus_tb;
       u_ahb.expect_register(CTRL, 32'd0);
       wait_bundles(3, 3000, "after a random fabric reset");
     end
+    wait_bundles(10, 2000, "final stream");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // invalidate_workaround: slow core, start written after the errata wait
+  // ----------------------------------------------------------------------------
+
+  // Hclk cycles from the first edge with hresetn high to the first read
+  // ahead of a start (Talus-IC integration notes, section 10.1). A value on
+  // the command line replaces it, so that the checks can be seen to fail
+  // without the wait.
+  int invalidate_wait = -1;
+
+  task automatic slow_core_waited_reset(input int offset, input realtime request_delay, input int wait_cycles,
+                                        output bit taken);
+    logic [25:0] line;
+    logic [31:0] value;
+    realtime     start;
+    int          idle_reads;
+    string       what;
+
+    what = $sformatf("slow core, start %0d hclk cycles after a fabric reset %0d hclk cycles before the walk's first miss",
+                     wait_cycles, offset);
+    start_held_walk(line, start);
+    fork
+      redirect_into_walk(line);
+      begin
+        reset_before_miss(start, request_delay, offset);
+        void'(u_ahb.enqueue(1'b1, AHB_NONSEQ, CTRL, 1'b1, 3'b010, 32'd1, ANY_OKAY, '0));
+
+        // Wait counted from the first edge with hresetn high
+        @(posedge hclk);
+        repeat (wait_cycles) @(posedge hclk);
+        wait_invalidate_done(400, what);
+        u_ahb.write_register(INVALIDATE, 32'd1);
+
+        // A walk lasts 64 clk cycles, far longer than these reads
+        idle_reads = 0;
+        repeat (16) begin
+          u_ahb.read_register(INVALIDATE, value);
+          idle_reads += int'(!value[0]);
+        end
+        if (idle_reads > 0) begin
+          report_error($sformatf("%s: INVALIDATE read 0 in %0d of 16 reads right after the start", what, idle_reads));
+        end
+      end
+    join
+
+    // A is requested after the old walk and held there
+    held_walk_outcome(line, what, taken);
+  endtask
+
+  task automatic test_invalidate_workaround();
+    real     nominal;
+    realtime request_delay;
+    string   outcomes;
+    bit      taken;
+    int      first;
+    int      last;
+    int      wait_cycles;
+
+    fast_l2();
+    bring_up(1'b1);
+    redirect(bundle_address(0));
+    wait_bundles(20, 3000, "stream before the slow core");
+
+    // Same reset positions as the fabric_reset sweep
+    nominal     = clk_period_ns;
+    first       = int'(8.0 * slow_core_ns / hclk_period_ns);
+    last        = int'(slow_core_ns / hclk_period_ns) + 1;
+    wait_cycles = (invalidate_wait >= 0) ? invalidate_wait : int'($ceil(4.0 * slow_core_ns / hclk_period_ns)) + 3;
+    set_core_period(slow_core_ns);
+    walk_miss_delay(request_delay);
+
+    outcomes = "";
+    for (int offset = first; offset >= last; offset--) begin
+      slow_core_waited_reset(offset, request_delay, wait_cycles, taken);
+      outcomes = {outcomes, taken ? "T" : "I"};
+    end
+    $display("COVER core clock %0.2f ns, wait %0d, reset %0d to %0d hclk cycles before the first miss: %s (T walk after the fill)",
+             slow_core_ns, wait_cycles, first, last, outcomes);
+
+    set_core_period(nominal);
+    cycles(10);
+    redirect(bundle_address(0));
+    ready_percent = 100;
     wait_bundles(10, 2000, "final stream");
   endtask
 
@@ -2416,6 +2525,7 @@ module talus_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("slow_core_ns=%f", slow_core_ns));
+    void'($value$plusargs("invalidate_wait=%d", invalidate_wait));
     trace              = $test$plusargs("trace");
     test_name          = name;
     clk_period_ns      = period;
@@ -2455,18 +2565,19 @@ module talus_tb;
     join_none
 
     case (name)
-      "workload":       test_workload();
-      "miss":           test_miss();
-      "disabled":       test_disabled();
-      "invalidate":     test_invalidate();
-      "registers":      test_registers();
-      "parity":         test_parity();
-      "core_reset":     test_core_reset();
-      "fabric_reset":   test_fabric_reset();
-      "backpressure":   test_backpressure(seed % 2 == 0);
-      "random":         test_random();
-      "saturation":     test_saturation();
-      default:          report_error($sformatf("unknown test %s", name));
+      "workload":              test_workload();
+      "miss":                  test_miss();
+      "disabled":              test_disabled();
+      "invalidate":            test_invalidate();
+      "registers":             test_registers();
+      "parity":                test_parity();
+      "core_reset":            test_core_reset();
+      "fabric_reset":          test_fabric_reset();
+      "invalidate_workaround": test_invalidate_workaround();
+      "backpressure":          test_backpressure(seed % 2 == 0);
+      "random":                test_random();
+      "saturation":            test_saturation();
+      default:                 report_error($sformatf("unknown test %s", name));
     endcase
 
     cycles(20);
