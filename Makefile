@@ -128,6 +128,7 @@ $(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco_hold.odb
 #   floorplan-picture  macros and cells by unit  runs/floorplan.png
 #   signoff      rev A and rev B to GDS and views, signoff and the project's checks
 #   signoff-reva rev A alone
+#   check-memory RAM and swap for signoff at SIGNOFF_JOBS cores
 #   flow-ci      the flow through placement
 #   ci           checks run on every landing
 #   sim          testbench runs
@@ -232,48 +233,78 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off outside CI. The project's checks run even when signoff
-# fails, so that one run lists every miss. Few cores (SIGNOFF_JOBS): at
-# eight, and on run 16 at six, the rtl check's Yosys processes were killed
-# for memory beside the others on a 48 GB machine.
-.PHONY: signoff
-
-# Rev A is signed off first, then the rev B ECO is run on its database and
-# signed off; the target fails if either fails. SIGNOFF_FLAGS passes flags
-# to both signoff runs, such as --record to rewrite runs/signoff.csv from a
+# Full sign-off outside CI. Rev A is signed off first, then the rev B ECO
+# is run on its database and signed off. The own checks run even when
+# signoff fails, so that one run lists every miss, and the summary at the
+# end judges both against signoff/pending. SIGNOFF_FLAGS passes flags to
+# both signoff runs, such as --record to rewrite runs/signoff.csv from a
 # closing run.
+.PHONY: signoff signoff-reva signoff-run-reva check-memory
+
 SIGNOFF_FLAGS ?=
 
 # Cores of a full sign-off run. On run 16, at 6 and at 3, the kernel
 # killed a Yosys process of the rtl check (16.5 GB) and then signoff itself
 # (19 to 26 GB). Run 17's passed at 2 in 1 h 28 min, with a 40 GB swap file
-# on the 48 GB machine.
+# on the 48 GB machine. check-memory holds RAM and swap to these figures.
 SIGNOFF_JOBS ?= 2
-.PHONY: signoff-reva
 
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-reva || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	exit $$status
+# The memory check runs ahead of the first stage. signoff runs it once and
+# clears MEMORY_CHECK for the revisions.
+MEMORY_CHECK ?= check-memory
 
-signoff-reva: gds views
-	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=$$?; echo $$status > $(BUILD)/signoff.status
-	$(MAKE) --no-print-directory own-checks
-	@exit $$(cat $(BUILD)/signoff.status)
+check-memory:
+	python3 scripts/check_memory.py $(SIGNOFF_JOBS)
 
-# Project checks. Each is a target of its own, and own-checks runs them
-# all and fails if any fails.
+# Results that each revision leaves in its build folder for the summary
+SIGNOFF_RESULTS := signoff.log signoff.status own_checks.status
+
+# Pending-list key of each own check
+OWN_CHECK_KEYS := check-scan-shift=scan_shift \
+                  check-reset-x=reset_xcheck \
+                  check-targets=check_targets \
+                  check-clocks=check_clocks
+
+SIGNOFF_SUMMARY = python3 scripts/signoff_summary.py --pending signoff/pending $(addprefix --key ,$(OWN_CHECK_KEYS))
+
+# A revision's run fails only when its database or views can't be built.
+# Rev B is then skipped after rev A, because it would start the same
+# stages again on its way to rev A's database.
+signoff: check-memory
+	@rm -f $(addprefix $(BUILD)/,$(SIGNOFF_RESULTS)) $(addprefix $(REVB)/,$(SIGNOFF_RESULTS))
+	-$(MAKE) --no-print-directory signoff-run-reva MEMORY_CHECK= && $(MAKE) --no-print-directory signoff-run-revb MEMORY_CHECK=
+	@$(SIGNOFF_SUMMARY) --revision A=$(BUILD) --revision B=$(REVB)
+
+signoff-reva: signoff-run-reva
+	@$(SIGNOFF_SUMMARY) --revision A=$(BUILD)
+
+signoff-run-reva: $(MEMORY_CHECK) .WAIT gds views
+	@rm -f $(addprefix $(BUILD)/,$(SIGNOFF_RESULTS))
+	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) 2>&1 | tee $(BUILD)/signoff.log || status=$$?; echo $$status > $(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory own-checks
+
+# Project checks. Each is a target of its own. own-checks runs them all,
+# writes a result line for each that the summary reads, and fails if any
+# fails.
 OWN_CHECKS += check-scan-shift check-reset-x check-targets check-clocks
 
 .PHONY: own-checks check-scan-shift check-reset-x check-targets check-clocks
 
-own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+# Checks of list $(1), results to file $(2)
+define own_checks
+	@mkdir -p $(dir $(2))
+	@failed=""; rm -f $(2).new; \
+	for check in $(1); do \
+	  result=pass; \
+	  $(MAKE) --no-print-directory $$check || { result=fail; failed="$$failed $$check"; }; \
+	  echo "$$check $$result" >> $(2).new; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi
+	mv $(2).new $(2); \
+	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi
+endef
+
+own-checks:
+	$(call own_checks,$(OWN_CHECKS),$(BUILD)/own_checks.status)
 
 check-scan-shift:
 	python3 scripts/scan_shift.py

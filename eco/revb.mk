@@ -24,7 +24,7 @@ $(REVB_STAMPS)/final.sha: FORCE | $(REVB)/1_pins.odb
 # ----------------------------------------------------------------------
 
 #   revb                 pin move, repair, fill and stream   build/talus_revb/final.odb, final.gds
-#   signoff-revb         the ECO and its views, signoff at the rev B limits, the own check below
+#   signoff-revb         the ECO and its views, signoff at the rev B limits, the own checks below
 #   check-frozen-macros  macro places and supply shapes of rev B against rev A
 #   floorplan-picture-revb  runs/floorplan_revb.png from the rev B DEF
 
@@ -43,24 +43,39 @@ $(REVB)/final.odb $(REVB)/final.gds &: $(REVB_STAMPS)/final.sha
 	@mkdir -p $(REVB_LOGS)
 	$(OPENROAD) eco/revb_final.tcl 2>&1 | tee $(REVB_LOGS)/2_final.log
 
-# As for rev A, the own check runs even when signoff fails, so that one run
-# lists every miss
-signoff-revb: revb views-revb
-	status=0; signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb || status=$$?; echo $$status > $(REVB)/signoff.status
-	$(MAKE) --no-print-directory own-checks-revb
-	@exit $$(cat $(REVB)/signoff.status)
+# As for rev A, the own checks run even when signoff fails, so that one
+# run lists every miss
+.PHONY: signoff-run-revb
+signoff-revb: signoff-run-revb
+	@$(SIGNOFF_SUMMARY) --revision B=$(REVB)
+
+signoff-run-revb: $(MEMORY_CHECK) .WAIT revb views-revb
+	@rm -f $(addprefix $(REVB)/,$(SIGNOFF_RESULTS))
+	status=0; signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb 2>&1 | tee $(REVB)/signoff.log || status=$$?; echo $$status > $(REVB)/signoff.status
+	-$(MAKE) --no-print-directory own-checks-revb
 
 # The rev A checks on the rev B database, and the frozen macros and grid
-.PHONY: own-checks-revb
+OWN_CHECKS_REVB := check-scan-shift-revb check-reset-x check-targets-revb check-clocks-revb check-frozen-macros
+
+OWN_CHECK_KEYS  += check-scan-shift-revb=scan_shift \
+                   check-targets-revb=check_targets \
+                   check-clocks-revb=check_clocks \
+                   check-frozen-macros=check_frozen_macros
+
+.PHONY: own-checks-revb check-scan-shift-revb check-targets-revb check-clocks-revb
+
 own-checks-revb:
-	@failed=""; \
-	python3 scripts/scan_shift.py $(REVB)/final.v || failed="$$failed check-scan-shift"; \
-	python3 scripts/reset_xcheck.py || failed="$$failed check-reset-x"; \
-	TARGETS_REVISION=B TARGETS_DB=$(REVB)/final.odb $(OPENROAD) scripts/check_targets.tcl || failed="$$failed check-targets"; \
+	$(call own_checks,$(OWN_CHECKS_REVB),$(REVB)/own_checks.status)
+
+check-scan-shift-revb:
+	python3 scripts/scan_shift.py $(REVB)/final.v
+
+check-targets-revb:
+	TARGETS_REVISION=B TARGETS_DB=$(REVB)/final.odb $(OPENROAD) scripts/check_targets.tcl
+
+check-clocks-revb:
 	CLOCKS_DB=$(REVB)/final.odb CLOCKS_SPEF=$(REVB)/final.spef CLOCKS_REPORT=$(REVB)/check_clocks.txt \
-	  $(OPENROAD) scripts/check_clocks.tcl || failed="$$failed check-clocks"; \
-	$(OPENROAD) scripts/check_frozen_macros.tcl || failed="$$failed check-frozen-macros"; \
-	if [ -n "$$failed" ]; then echo "own-checks-revb failed:$$failed"; exit 1; fi
+	  $(OPENROAD) scripts/check_clocks.tcl
 
 check-frozen-macros:
 	$(OPENROAD) scripts/check_frozen_macros.tcl
