@@ -45,7 +45,8 @@ The ECO stages route every signal wire again (pending row
 points that differ from session to session. The probes below ran on run
 21's routed database, each in an OpenROAD session of its own, from the
 scripts in ``scripts/route_probe/`` (patches are applied to a copy of the
-flow); the flow is unchanged.
+flow); the flow is unchanged. Those scripts left the tree after commit
+``557d6e0``, which holds them.
 
 2.1 Pin access is the same in every session
 -------------------------------------------

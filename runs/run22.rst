@@ -15,7 +15,8 @@ row ``eco_incremental_route``), on run 21's routed database
 (``8_route.odb`` and ``8_route.def``, equal byte for byte to run 16's;
 runs/run21.rst, 1) on the same machine. The flow is unchanged and no
 database of the flow was written again. The scripts are in
-``scripts/route_probe/``. Three routes of the ECO stage's edits ran in
+``scripts/route_probe/`` at commit ``557d6e0``; they left the tree after
+it. Three routes of the ECO stage's edits ran in
 copies of the flow, one at a time, at 12 threads: section 3's with
 ``eco_touched.patch`` applied, section 4's three with ``eco_fixed.patch``
 on top of it.

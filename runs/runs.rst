@@ -97,4 +97,8 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 22   79053a1     ECO probe,   \-       \-       \-        \-        12     \-          run22.rst (other wires FIXED:
                  other wires                                                           2 of 66,504 untouched nets
                  FIXED                                                                 changed; 12 markers on M2)
+23   1940cf4     ECO stage,   \-       \-       \-        \-        12     \-          run23.rst (branch
+                 touched                                                               eco-touched-route; same 12
+                 nets alone                                                            M2 markers after 2 rounds,
+                                                                                       cells moved; stopped)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================
