@@ -86,22 +86,22 @@ The open rows of signoff/pending are listed below.
 |---|---|---|
 | `check_clocks` | clk port registers within 39.3 ps (slow) and 34.1 ps (fast) of the mean in run 17, 38.4 and 33.6 ps in run 17B, against 30 ps | wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5) |
 | `eco_incremental_route` | the ECO stages route every signal wire again; the route of the touched nets with every other wire FIXED ends its first round with 12 markers on M2, and second rounds on the 16 nets that they name, with the new cells on them moved, end with the same 12 at the same boxes (run 23, 1940cf4, branch eco-touched-route) | the named nets cannot pass between the FIXED wires of their untouched neighbours, which a route without FIXED wires rips up (runs/run22.rst, runs/run23.rst) |
-| `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in six tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
-| `slow_core_invalidate` | INVALIDATE reads 0 while a further walk is pending, with the core clock slower than about 267 MHz | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the frozen RTL is unchanged |
+| `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in seven tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
+| `slow_core_invalidate` | INVALIDATE reads 0 while a further walk is pending, with the core clock slower than about 267 MHz | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the frozen RTL is unchanged, and the integration notes, section 10.1, give the workaround |
 
 Release 1.0 is not marked. The rows above stand, and the route of the
 touched nets that the ECO stages are to use (branch `eco-touched-route`)
 does not yet end with 0 markers; adopting it means rebuilding both
 revisions and signing them off again.
 
-Since run 17 the flow on main is unchanged. Run 23 (runs/run23.rst) tried
+Since run 17 the flow's stages on main are unchanged. Run 23 (runs/run23.rst) tried
 the route of the touched nets as a stage of its own, on a branch. The
 forecast of the ECO's cells at global routing (runs/eco_forecast.rst) found
 that a block-wide hold margin wide enough for the ECO's repairs costs about
 24 buffers for each one saved. The erratum of `slow_core_invalidate` and its
 workaround are in the integration notes, section 10.1.
 
-The history of runs 15 to 22 is in [runs/history.rst](runs/history.rst) and
+The history of runs 15 to 23 is in [runs/history.rst](runs/history.rst) and
 the run table in [runs/runs.rst](runs/runs.rst).
 
 ## Build
@@ -155,9 +155,10 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `8052f7c`, with an empty HOME, it printed
-"4 passed, 0 failed" after 12 min 11 s on this 15-core machine (a new one
-since the runs before run 21), with the machine to itself.
+steps. On a clean clone of commit `29c68cf`, with an empty HOME, it printed
+"4 passed, 0 failed" after 15 min 15 s on this 15-core machine (a new one
+since the runs before run 21), beside the ECO route of run 23c. On
+`8052f7c`, with the machine to itself, it took 12 min 11 s.
 
 ## Tools
 
