@@ -240,6 +240,9 @@ Run, commit   Nets taken up               Other    Result
               markers name                         and after a second round on the 16 nets (about
                                                    40 min), with and without the 10 new cells on
                                                    them moved two rows; stopped
+23, 9bd1320   the same, then also the     FIXED    the same 12 markers at the same boxes after the
+              1,083 untouched nets                 second round (44 min); stopped
+              within 1 um of a marker
 ============  ==========================  =======  ==================================================
 
 Run 15 took up the nets that stopped the router and ran it again in the
@@ -268,8 +271,8 @@ wires, but 12 markers stay where a new cell's wires on M2 meet a FIXED wire
 (sections 4.2 and 4.3). Run 23 made that route an ECO stage of its own on
 branch ``eco-touched-route``. Further rounds that took up the 16 nets that
 the 12 markers name, and moved the new cells on them, ended with the same
-12 markers at the same boxes, so the untouched neighbours of those nets
-must be freed as well (run 23 record, section 3). Such a route was not
+12 markers at the same boxes, and so did a round that also took up the
+1,083 untouched nets within 1 um of them (run 23 record, section 3). Such a route was not
 tried on ECO rounds 2 and 3 or on the rev B ECO.
 
 The full reroute ended with 0 markers in 1 h 39 min in run 15

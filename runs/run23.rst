@@ -12,8 +12,9 @@ Run record: run 23, ECO route of the touched nets
 Run 23 is the ECO stage (``make eco``) with a new route of the touched
 nets in flow/eco_route.tcl, on run 21's routed database (``8_route.odb``,
 equal byte for byte to run 16's), on the same machine, at 12 router
-threads. The new route is on branch ``eco-touched-route`` (commits
-``1940cf4`` and ``9bd1320``). The flow on main keeps the reroute of every
+threads, three times (23a to 23c), each stopped after its second round.
+The new route is on branch ``eco-touched-route`` (commits ``1940cf4`` and
+``9bd1320``). The flow on main keeps the reroute of every
 signal wire that the sign-off runs of both revisions used, and its files
 are unchanged.
 
@@ -94,7 +95,7 @@ line keep-out
 3 Further rounds
 ================
 
-Two ways of clearing them were run, each from the start of the stage:
+Three ways of clearing them were run, each from the start of the stage:
 
 - Run 23a, with the first version of the route, which moved cells only
   off a marker against a clock net that came back: the second round took
@@ -107,26 +108,53 @@ Two ways of clearing them were run, each from the start of the stage:
   12 and 12 markers (about 40 min), the same 12 markers, at boxes equal to
   the first round's to the nanometre. It was stopped in its third round.
 
-With both nets of each marker routed again and the new cells moved, the
-markers stayed where they were. The shapes that the router cannot clear
-are therefore neither the new cells' pins nor the two named nets' old
-wires. They lie where the named nets must pass between wires of other
-untouched nets, which stay FIXED. In run 22's route without FIXED wires,
-the router cleared the same kind of markers by ripping up about 1,250
-neighbours.
+- Run 23c (``9bd1320``): the second round also took up every untouched
+  signal net whose stored wire comes within 1 um of a marker, 1,083 nets
+  in all, and moved only the three new cells on the nets of the two clock
+  markers. Its first round took 1 h 1 min, beside a CI run. Its second
+  round gave 418, 89, 26, 12, 12 and 12 markers (44 min 30 s), again the
+  same 12 at the same boxes. It was stopped in its third round.
 
-Run 23c (``9bd1320``) takes up, in the second round, every untouched
-signal net whose wire comes within 1 um of a marker, with the named nets,
-and moves cells only off markers against a clock net. It started at
-23:44 UTC on 2026-12-25; its result is not part of this record.
+With both nets of each marker routed again, the new cells moved, and the
+untouched neighbours within 1 um routed again, the router ends on the same
+12 markers, so the shapes that it cannot clear are neither the new cells'
+pins nor the old wires of the nets around them. In run 22's route without
+FIXED wires, where it could rip up any net, it cleared markers of this
+kind. A query of ``8_route.odb`` for the cells under
+each box found them on pins of existing cells whose nets the ECO changed,
+or beside such pins:
+
+==========================  ====================================================
+Box, lower left (um)        Cells under the box in ``8_route.odb``
+==========================  ====================================================
+(106.583, 78.876)           ``u_line_queue.g_entry[7].data[202]_reg``, whose SI
+                            pin (net ``_05256_``) the ECO's hold buffer on
+                            ``net21563`` now drives
+(36.067, 99.936)            ``u_line_pair.lp_data[146]_reg`` (SI on ``_08927_``)
+(143.851, 305.946)          ``u_miss.refill_hold[70]_reg``
+(149.899, 274.896)          the inverters that drive ``write_data[160]`` to
+                            ``write_data[162]`` of a data macro
+(74.803, 42.696)            ``_82564_`` and ``_82567_`` (driver of ``_41518_``)
+(151.195, 318.906)          ``clkbuf_leaf_11_clk_free_1_2`` and ``hold21326``
+(148.558, 297.036)          the buffers ``wire15767`` and ``wire15769``
+(68.395, 46.476),           no cell
+(79.627, 32.976)
+==========================  ====================================================
+
+Why the router cannot clear these 12 while the reroute of every wire
+(run 16) ends with 0 was not settled. The next step is to read the access
+points and shapes at these pins in the database that a stopped round
+leaves, before any wider take-up is tried.
 
 4 What it means
 ===============
 
 - The route of the touched nets with every other wire FIXED reads back the
   routed database without DRT-1231 and reaches 12 markers in its first
-  round, but the nets that the markers name and the ECO's cells on them
-  are not enough to clear them. Untouched neighbours must be freed too.
+  round. Neither the nets that the markers name, nor the ECO's cells on
+  them moved, nor the 1,083 untouched nets within 1 um clear them: the
+  router ends each round on the same 12 boxes, most of them at pins of
+  existing cells whose nets the ECO changed.
 - A further round costs about 40 minutes, because the router's first two
   passes visit the whole block however few nets are left. The route of the
   touched nets therefore saves no time against the full reroute; what it
@@ -137,7 +165,7 @@ and moves cells only off markers against a clock net. It started at
   new route needs a run that ends with 0 markers, then rev A's ECO rounds,
   the rev B ECO and both sign-off runs again.
 
-Reports read for this record: the stage logs of runs 23a and 23b (router
-passes, marker lists, cell moves) and the marker reports of both rounds of
-run 23b. Nothing of the sign-off ran, and no database of the flow on main
+Reports read for this record: the stage logs of runs 23a, 23b and 23c
+(router passes, marker lists, cell moves, nets taken up) and the marker
+reports of both rounds of runs 23b and 23c. Nothing of the sign-off ran, and no database of the flow on main
 was written.

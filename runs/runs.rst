@@ -101,4 +101,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  touched                                                               eco-touched-route; same 12
                  nets alone                                                            M2 markers after 2 rounds,
                                                                                        cells moved; stopped)
+23c  9bd1320     ECO stage,   \-       \-       \-        \-        12     \-          run23.rst (1,083 nets within
+                 touched                                                               1 um of the markers taken up
+                 nets alone                                                            too; same 12 markers; stopped)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================
