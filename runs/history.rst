@@ -305,8 +305,8 @@ The rev B budgets (bundle 590 ps, redirect 640 ps) in
 signoff/talus_revb.targets.toml, included ahead of the locked rev A limits,
 do not bind in ``signoff``. A trial output budget of 0.900 ns there passes
 the ``sdc`` check, while the same figure in a copy of the limits file fails
-it. This was tried seven times with signoff 1.6d, the last at 20:09 UTC on
-2026-12-25 in an early run on the scan database, so the pending row
+it. This was tried eight times with signoff 1.6d, the last at 02:25 UTC on
+2026-12-26 in an early run on the scan database, so the pending row
 ``revb_port_budgets`` stands as a tool row. ``check_targets`` with
 ``TARGETS_REVISION=B`` holds the SDC to the rev B budgets in its place, and
 the slack check times the SDC, which carries them.

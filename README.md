@@ -86,7 +86,7 @@ The open rows of signoff/pending are listed below.
 |---|---|---|
 | `check_clocks` | clk port registers within 39.3 ps (slow) and 34.1 ps (fast) of the mean in run 17, 38.4 and 33.6 ps in run 17B, against 30 ps | wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5) |
 | `eco_incremental_route` | the ECO stages route every signal wire again; the route of the touched nets with every other wire FIXED ends its first round with 12 markers on M2, and second rounds on the 16 nets that they name, with the new cells on them moved, end with the same 12 at the same boxes, also with the 1,083 untouched nets within 1 um taken up (run 23, 1940cf4 and 9bd1320, branch eco-touched-route) | not settled; the markers lie at pins of existing cells whose nets the ECO changed, and the reroute of every wire clears them (runs/run22.rst, runs/run23.rst) |
-| `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in seven tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
+| `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in eight tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
 | `slow_core_invalidate` | INVALIDATE reads 0 while a further walk is pending, with the core clock slower than about 267 MHz | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the frozen RTL is unchanged, and the integration notes, section 10.1, give the workaround |
 
 Release 1.0 is not marked. The rows above stand, and the route of the
