@@ -22,6 +22,12 @@ BUILD       := build/$(DESIGN)
 STAMPS      := $(BUILD)/stamps
 LOGS        := $(BUILD)/logs
 
+# Start and end of every stage and sign-off run, one line each
+# ("<epoch seconds> start|end <log path>"), which scripts/stage_times.py
+# turns into the table of stage times
+STAGE_TIMES := build/stage_times.txt
+stage_time   = date -u "+%s $(1) $(2)" >> $(STAGE_TIMES)
+
 YOSYS       ?= yosys
 OPENROAD    ?= openroad -exit -no_init -no_splash
 
@@ -155,58 +161,84 @@ flow-ci:   place
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/1_synth)
 	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log
+	@$(call stage_time,end,$(LOGS)/1_synth)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/2_floorplan)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	@$(call stage_time,end,$(LOGS)/2_floorplan)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/3_pdn)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+	@$(call stage_time,end,$(LOGS)/3_pdn)
 
 $(BUILD)/4_scan.odb: $(STAMPS)/scan.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/4_scan)
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan.log
+	@$(call stage_time,end,$(LOGS)/4_scan)
 
 $(BUILD)/5_place.odb: $(STAMPS)/place.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/5_place)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+	@$(call stage_time,end,$(LOGS)/5_place)
 
 $(BUILD)/6_stitch.odb: $(STAMPS)/stitch.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/6_stitch)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/6_stitch.log
+	@$(call stage_time,end,$(LOGS)/6_stitch)
 
 .PHONY: cts route detail eco eco-slew eco-hold final gds
 
 $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/7_cts)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
+	@$(call stage_time,end,$(LOGS)/7_cts)
 
 $(BUILD)/8_global.odb: $(STAMPS)/route.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/8_route)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
+	@$(call stage_time,end,$(LOGS)/8_route)
 
 $(BUILD)/8_route.odb: $(STAMPS)/detail.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/8_detail)
 	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(LOGS)/8_detail.log
+	@$(call stage_time,end,$(LOGS)/8_detail)
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/9_eco)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	@$(call stage_time,end,$(LOGS)/9_eco)
 
 $(BUILD)/9_eco_slew.odb: $(STAMPS)/eco_slew.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/9_eco_slew)
 	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/9_eco_slew.log
+	@$(call stage_time,end,$(LOGS)/9_eco_slew)
 
 $(BUILD)/9_eco_hold.odb: $(STAMPS)/eco_hold.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/9_eco_hold)
 	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/9_eco_hold.log
+	@$(call stage_time,end,$(LOGS)/9_eco_hold)
 
 # One run writes the database, DEF, netlist, GDS and the layout picture
 $(BUILD)/final.odb $(BUILD)/final.gds &: $(STAMPS)/final.sha
 	@mkdir -p $(LOGS)
+	@$(call stage_time,start,$(LOGS)/10_final)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log
+	@$(call stage_time,end,$(LOGS)/10_final)
 
 # ----------------------------------------------------------------------
 # Checks
@@ -272,7 +304,10 @@ SIGNOFF_SUMMARY = python3 scripts/signoff_summary.py --pending signoff/pending $
 # stages again on its way to rev A's database.
 signoff: check-memory
 	@rm -f $(addprefix $(BUILD)/,$(SIGNOFF_RESULTS)) $(addprefix $(REVB)/,$(SIGNOFF_RESULTS))
+	@mkdir -p build; $(call stage_time,start,make-signoff)
 	-$(MAKE) --no-print-directory signoff-run-reva MEMORY_CHECK= && $(MAKE) --no-print-directory signoff-run-revb MEMORY_CHECK=
+	@$(call stage_time,end,make-signoff)
+	@python3 scripts/stage_times.py $(STAGE_TIMES)
 	@$(SIGNOFF_SUMMARY) --revision A=$(BUILD) --revision B=$(REVB)
 
 signoff-reva: signoff-run-reva
@@ -280,7 +315,9 @@ signoff-reva: signoff-run-reva
 
 signoff-run-reva: $(MEMORY_CHECK) .WAIT gds views
 	@rm -f $(addprefix $(BUILD)/,$(SIGNOFF_RESULTS))
+	@$(call stage_time,start,$(BUILD)/signoff)
 	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) 2>&1 | tee $(BUILD)/signoff.log || status=$$?; echo $$status > $(BUILD)/signoff.status
+	@$(call stage_time,end,$(BUILD)/signoff)
 	-$(MAKE) --no-print-directory own-checks
 
 # Project checks. Each is a target of its own. own-checks runs them all,

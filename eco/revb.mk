@@ -36,12 +36,16 @@ revb: $(REVB)/final.gds
 # extracted parasitics that the repair stage reads
 $(REVB)/1_pins.odb: $(REVB_STAMPS)/pins.sha
 	@mkdir -p $(REVB_LOGS)
+	@$(call stage_time,start,$(REVB_LOGS)/1_pins)
 	$(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_LOGS)/1_pins.log
+	@$(call stage_time,end,$(REVB_LOGS)/1_pins)
 
 # Repair on those parasitics, fill, database, DEF, netlist and GDS
 $(REVB)/final.odb $(REVB)/final.gds &: $(REVB_STAMPS)/final.sha
 	@mkdir -p $(REVB_LOGS)
+	@$(call stage_time,start,$(REVB_LOGS)/2_final)
 	$(OPENROAD) eco/revb_final.tcl 2>&1 | tee $(REVB_LOGS)/2_final.log
+	@$(call stage_time,end,$(REVB_LOGS)/2_final)
 
 # As for rev A, the own checks run even when signoff fails, so that one
 # run lists every miss
@@ -51,7 +55,9 @@ signoff-revb: signoff-run-revb
 
 signoff-run-revb: $(MEMORY_CHECK) .WAIT revb views-revb
 	@rm -f $(addprefix $(REVB)/,$(SIGNOFF_RESULTS))
+	@$(call stage_time,start,$(REVB)/signoff)
 	status=0; signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_revb 2>&1 | tee $(REVB)/signoff.log || status=$$?; echo $$status > $(REVB)/signoff.status
+	@$(call stage_time,end,$(REVB)/signoff)
 	-$(MAKE) --no-print-directory own-checks-revb
 
 # The rev A checks on the rev B database, and the frozen macros and grid

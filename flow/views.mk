@@ -15,11 +15,15 @@ $(1)/stamps/views.sha: FORCE | $(1)/final.odb
 
 $(1)/views/talus.lef: $(1)/stamps/views.sha
 	@mkdir -p $(1)/logs
+	@$(call stage_time,start,$(1)/logs/views)
 	VIEWS_BUILD=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views.log
+	@$(call stage_time,end,$(1)/logs/views)
 
 $(1)/views/talus_%.lib: $(1)/stamps/views.sha
 	@mkdir -p $(1)/logs
+	@$(call stage_time,start,$(1)/logs/views_$$*)
 	VIEWS_BUILD=$(1) VIEWS_CORNER=$$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_$$*.log
+	@$(call stage_time,end,$(1)/logs/views_$$*)
 endef
 
 $(eval $(call view_rules,$(BUILD)))
