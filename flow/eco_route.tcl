@@ -21,9 +21,10 @@
 #   nets are found by query and taken up too (clock nets aside).
 # - Where markers stay after a route, the untouched signal nets that they
 #   name are taken up and routed again, round by round up to
-#   eco_route::rounds, and the cells that the ECO added or resized on
-#   those nets move two rows. A clock net is never taken up, so a marker
-#   against one is cleared by its other net and that net's changed cells.
+#   eco_route::rounds, with every untouched signal net whose wire comes
+#   within eco_route::reach of the marker. A clock net is never taken up,
+#   so against one the cells that the ECO changed on the other net move
+#   two rows as well.
 # - The stage fails when the route ends with a marker, or when a net that
 #   it did not take up has another wire afterwards (compared opcode by
 #   opcode with the wire at eco_begin).
@@ -45,6 +46,9 @@ namespace eval eco_route {
     # to 12 by the sixth pass and stayed there until it was stopped in the
     # seventeenth; what stays after eight passes goes to the next round.
     variable end_iteration 8
+    # Distance from a marker within which untouched nets are taken up in
+    # the next round, in microns
+    variable reach 1.0
     # Nets taken up in this call: name -> reason
     variable taken      {}
 }
@@ -118,6 +122,7 @@ proc eco_route::decode {net grid_x grid_y} {
     $decoder begin $wire
     set ops {}
     set on_line 0
+    set box {}
     while {1} {
         set op [$decoder next]
         switch -- $op {
@@ -135,11 +140,16 @@ proc eco_route::decode {net grid_x grid_y} {
                     lappend ops [list junction [$decoder getJunctionValue] $rule]
                 }
             }
-            4  { lappend ops [list point {*}[$decoder getPoint]] }
+            4  {
+                set point [$decoder getPoint]
+                lappend ops [list point {*}$point]
+                set box [eco_route::grow $box {*}$point]
+            }
             5  {
                 set point [$decoder getPoint_ext]
                 lappend ops [list point {*}$point]
                 lassign $point x y ext
+                set box [eco_route::grow $box $x $y]
                 if {$ext == 0 && ([dict exists $grid_x $x] || [dict exists $grid_y $y])} {
                     set on_line 1
                 }
@@ -164,7 +174,16 @@ proc eco_route::decode {net grid_x grid_y} {
     if {[llength $patches]} {
         error "eco_route::decode: [$net getName] has fewer patches than opcodes"
     }
-    return [list $ops $on_line]
+    return [list $ops $on_line $box]
+}
+
+# A box {x0 y0 x1 y1} grown to hold a point
+proc eco_route::grow {box x y} {
+    if {![llength $box]} {
+        return [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    return [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
 }
 
 # Writes the net's wire again from decoded ops, every path with the type
@@ -270,11 +289,14 @@ proc eco_route::markers {report} {
                     lappend nets [string range $word 4 end]
                 }
             }
-        } elseif {[regexp {^bbox = .* on Layer (\S+)$} $line -> layer]} {
+        } elseif {[regexp {^bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$} \
+                       $line -> x0 y0 x1 y1 layer]} {
             if {$type eq ""} {
                 error "eco_route::markers: a box without a marker in $report"
             }
-            lappend markers [list $type $layer $nets]
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+            lappend markers [list $type $layer $nets $box]
             set type ""
         } elseif {$line ne ""} {
             error "eco_route::markers: cannot read '$line' in $report"
@@ -513,11 +535,12 @@ proc eco_reroute {touched_nets drc_report} {
     # gcell line, FIXED otherwise
     lassign [eco_route::grid_lines] grid_x grid_y
     set fixed       {}
+    set boxes       [dict create]
     set clock_lines 0
     foreach net [$block getNets] {
         if {![eco_route::routable $net] || [$net getWire] eq "NULL"} continue
         if {[dict exists $eco_route::taken [$net getName]]} continue
-        lassign [eco_route::decode $net $grid_x $grid_y] ops on_line
+        lassign [eco_route::decode $net $grid_x $grid_y] ops on_line box
         if {$on_line && [$net getSigType] ne "CLOCK"} {
             eco_route::take_up $net "zero-extension end on a gcell line"
             continue
@@ -525,6 +548,9 @@ proc eco_reroute {touched_nets drc_report} {
         incr clock_lines $on_line
         eco_route::encode $net $ops FIXED
         lappend fixed $net
+        if {[$net getSigType] ne "CLOCK" && [llength $box]} {
+            dict set boxes [$net getName] $box
+        }
     }
     set counts [dict create]
     dict for {name reason} $eco_route::taken {
@@ -564,23 +590,31 @@ proc eco_reroute {touched_nets drc_report} {
         puts "ECO route round $round: [llength $markers] markers"
         if {![llength $markers] || $round >= $eco_route::rounds} break
 
-        # The next round's nets: every signal net that a marker names. The
-        # cells that the ECO changed on those nets move as well, because
-        # routing those nets again alone brought the markers back on the
-        # same nets (run 23).
+        # The next round's nets: every signal net that a marker names, and
+        # every untouched signal net with wire within eco_route::reach of
+        # the marker. Routing the named nets again alone, even with the
+        # ECO's cells on them moved two rows, brought the same 12 markers
+        # back at the same boxes (run 23), while the router had cleared them
+        # where it could rip up the neighbours (run 22). Against a clock
+        # net, which is never taken up, the changed cells on the other net
+        # move as well.
         file copy -force $drc_report ${stem}_round$round.rpt
+        set reach [expr {round($eco_route::reach * [$block getDbUnitsPerMicron])}]
         set next {}
         set to_move {}
         foreach marker $markers {
-            lassign $marker type layer names
+            lassign $marker type layer names box
             puts "ECO route round $round marker: $type on $layer, [join $names {, }]"
             set others {}
+            set clock_net ""
             foreach name $names {
                 set net [$block findNet $name]
                 if {$net eq "NULL"} {
                     error "a marker ($type on $layer) names $name, which is not a net"
                 }
-                if {[$net getSigType] ne "CLOCK"} {
+                if {[$net getSigType] eq "CLOCK"} {
+                    set clock_net $name
+                } else {
                     lappend others $net
                 }
             }
@@ -589,12 +623,20 @@ proc eco_reroute {touched_nets drc_report} {
             }
             foreach net $others {
                 lappend next $net
+                if {$clock_net eq ""} continue
                 foreach iterm [$net getITerms] {
                     set inst [$iterm getInst]
                     if {[dict exists $changed [$inst getName]]} {
                         lappend to_move [$inst getName]
                     }
                 }
+            }
+            lassign $box x0 y0 x1 y1
+            dict for {name net_box} $boxes {
+                if {[dict exists $eco_route::taken $name]} continue
+                lassign $net_box u0 v0 u1 v1
+                if {$u1 < $x0 - $reach || $u0 > $x1 + $reach || $v1 < $y0 - $reach || $v0 > $y1 + $reach} continue
+                lappend next [$block findNet $name]
             }
         }
         set to_move [lsort -unique $to_move]
@@ -604,7 +646,7 @@ proc eco_reroute {touched_nets drc_report} {
         }
         set names {}
         foreach net $next {
-            eco_route::take_up $net "named by a marker"
+            eco_route::take_up $net "named by or near a marker"
             lappend names [$net getName]
         }
         puts "ECO route round [expr {$round + 1}] nets: [join [lsort -unique $names] { }]"

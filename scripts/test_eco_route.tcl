@@ -32,7 +32,7 @@ set zero_ext {}
 set nets {}
 foreach net [$block getNets] {
     if {![eco_route::routable $net] || [$net getWire] eq "NULL"} continue
-    lassign [eco_route::decode $net $grid_x $grid_y] ops on_line
+    lassign [eco_route::decode $net $grid_x $grid_y] ops on_line box
     if {$on_line} {
         lappend zero_ext [$net getName]
     }
@@ -79,7 +79,7 @@ set file [open $good w]
 puts $file "violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 2.0) - (3.0, 4.0) on Layer M2"
 close $file
 set read [eco_route::markers $good]
-if {$read ne [list [list Short M2 {a b}]]} {
+if {$read ne [list [list Short M2 {a b} {1000 2000 3000 4000}]]} {
     error "test 4 failed: the marker reader read '$read'"
 }
 set file [open $good a]
