@@ -12,13 +12,17 @@
 # eco_reroute routes the touched nets, and the nets of every cell that
 # the ECO added, resized or moved, and leaves every other wire as it was:
 #
-# - Every other signal net's wire is written FIXED for the detailed route,
-#   so that the router neither rips it up nor routes it again, and ROUTED
-#   again after it.
-# - Read back in a new session, a stored wire whose end has zero extension
-#   on a gcell line can lie on a pin in a worker box that holds none of the
-#   pin's access points, and the router then stops with DRT-1231. Such
-#   nets are found by query and taken up too (clock nets aside).
+# - Every other signal net is held as a special net for the detailed
+#   route: its wire is detached from it and its shapes are written as
+#   special wires, which the router takes as fixed shapes of that net. It
+#   neither rips them up nor routes the net, and pin access is computed
+#   only for the pins of the nets that it routes. After the route the
+#   special wires go and the detached wire is attached again unchanged.
+#   (With the wires held as FIXED regular wires instead, run 23, the
+#   router still visited every net in its first two passes, 20 minutes
+#   each, and ended with 12 markers that it could not clear.)
+# - The held nets' route guides are taken off for the route, since the
+#   router reads the guides of every net, and put back after it.
 # - Where markers stay after a route, the untouched signal nets that they
 #   name are taken up and routed again, round by round up to
 #   eco_route::rounds, with every untouched signal net whose wire comes
@@ -46,6 +50,11 @@ namespace eval eco_route {
     # to 12 by the sixth pass and stayed there until it was stopped in the
     # seventeenth; what stays after eight passes goes to the next round.
     variable end_iteration 8
+    # Nets held as special for the route: name -> {wire guides}
+    variable held       {}
+    # Peak memory of the route workers in MB, and nets that the last held
+    variable worker_peak 0
+    variable worker_held 0
     # Distance from a marker within which untouched nets are taken up in
     # the next round, in microns
     variable reach 1.0
@@ -92,89 +101,130 @@ proc eco_route::raw {wire} {
     return $words
 }
 
-# Offsets of the wire's patches in order. The wire decoder gives them to no
-# script, so they are read from the stored opcodes: a patch is opcode 14
-# (low five bits) with its first offset, then three operands (opcode 11).
-proc eco_route::patches {wire} {
-    set offsets {}
-    set length [$wire length]
-    for {set i 0} {$i < $length} {incr i} {
-        if {([$wire getOpcode $i] & 0x1f) != 14} continue
-        lappend offsets [$wire getData $i]
-        for {set k 1} {$k <= 3} {incr k} {
-            if {$i + $k >= $length || ([$wire getOpcode [expr {$i + $k}]] & 0x1f) != 11} {
-                error "eco_route::patches: the patch at opcode $i of [[$wire getNet] getName] has no three operands"
-            }
-            lappend offsets [$wire getData [expr {$i + $k}]]
-        }
-        incr i 3
+# ----------------------------------------------------------------------
+# Held nets
+# ----------------------------------------------------------------------
+
+# Route guides of a net as {layer via_layer x0 y0 x1 y1 congested
+# on_pin jumper}. The detailed router refuses a guide on a pin without its
+# flag as not connected to the design (run 24).
+proc eco_route::guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+                            [$guide isConnectedToTerm] [$guide isJumper]]
     }
-    return $offsets
+    return $guides
 }
 
-# Decodes a wire into a list of ops that eco_route::encode writes again.
-# grid_x and grid_y are dicts of the gcell lines; the second element of
-# the result is 1 when a wire end with zero extension lies on one of them.
-proc eco_route::decode {net grid_x grid_y} {
-    set wire    [$net getWire]
-    set patches [eco_route::patches $wire]
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ops {}
-    set on_line 0
-    set box {}
-    while {1} {
-        set op [$decoder next]
-        switch -- $op {
-            0 - 1 {
-                # PATH or JUNCTION, with its rule when one follows
-                set type [$decoder getWireType]
-                set rule {}
-                if {[$decoder peek] == 11} {
-                    $decoder next
-                    set rule [$decoder getRule]
+# Holds a routed signal net as a special net: its wire's shapes become
+# special wires, the wire itself is detached and kept, and its guides are
+# kept and taken off. Returns the bounding box of the wire's shapes.
+proc eco_route::hold {net} {
+    variable held
+    set wire   [$net getWire]
+    set swire  [odb::dbSWire_create $net ROUTED]
+    set paths  [odb::dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set item   [odb::dbWirePathShape]
+    set box    {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
                 }
-                if {$op == 0} {
-                    lappend ops [list path [$decoder getLayer] $rule]
-                } else {
-                    lappend ops [list junction [$decoder getJunctionValue] $rule]
-                }
+                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
-            4  {
-                set point [$decoder getPoint]
-                lappend ops [list point {*}$point]
-                set box [eco_route::grow $box {*}$point]
-            }
-            5  {
-                set point [$decoder getPoint_ext]
-                lappend ops [list point {*}$point]
-                lassign $point x y ext
-                set box [eco_route::grow $box $x $y]
-                if {$ext == 0 && ([dict exists $grid_x $x] || [dict exists $grid_y $y])} {
-                    set on_line 1
-                }
-            }
-            6  { lappend ops [list via [$decoder getVia]] }
-            7  { lappend ops [list techvia [$decoder getTechVia]] }
-            8  {
-                if {[llength $patches] < 4} {
-                    error "eco_route::decode: [$net getName] has more patches than opcodes"
-                }
-                lappend ops [list rect {*}[lrange $patches 0 3]]
-                set patches [lrange $patches 4 end]
-            }
-            9  { lappend ops [list iterm [$decoder getITerm]] }
-            10 { lappend ops [list bterm [$decoder getBTerm]] }
-            12 { break }
-            default {
-                error "eco_route::decode: op $op in the wire of [$net getName] is not handled"
+            set box [eco_route::grow $box [$shape xMin] [$shape yMin]]
+            set box [eco_route::grow $box [$shape xMax] [$shape yMax]]
+        }
+    }
+    dict set held [$net getName] [list $wire [eco_route::guides $net]]
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+        $iterm setSpecial
+    }
+    return $box
+}
+
+# Takes every stored access point out of the database: those of the
+# masters' pins, the pins' preferred ones and those of the ports. The
+# router then computes them again for the pins of the nets that it routes
+# and stores them. With the stored ones left in, the ECO session's router
+# crashed when it stored its own (run 24, a segfault in
+# dbITerm::setAccessPoint after a clean route), and with every pin's
+# access points computed ahead and read from the database
+# (detailed_route -no_pin_access) it visited every net again, as slow as
+# the route with FIXED wires.
+proc eco_route::clear_access_points {} {
+    set block [ord::get_db_block]
+    set sets  [dict create]
+    foreach inst [$block getInsts] {
+        dict set sets [[$inst getMaster] getName] [$inst getPinAccessIdx] 1
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    set cleared 0
+    dict for {name indices} $sets {
+        set master [[ord::get_db] findMaster $name]
+        foreach index [dict keys $indices] {
+            if {$index >= 0} {
+                $master clearPinAccess $index
+                incr cleared
             }
         }
     }
-    if {[llength $patches]} {
-        error "eco_route::decode: [$net getName] has fewer patches than opcodes"
+    set ports 0
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+        incr ports
     }
-    return [list $ops $on_line $box]
+    puts "ECO route: access points cleared ($cleared pin-access sets of masters, $ports others)"
+}
+
+# Ends the hold of every held net: special wires off, the kept wire and
+# guides back. A held net that the router gave a wire of its own stops it.
+proc eco_route::release_all {} {
+    variable held
+    set block [ord::get_db_block]
+    dict for {name entry} $held {
+        lassign $entry wire guides
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        foreach iterm [$net getITerms] {
+            $iterm clearSpecial
+        }
+        if {[$net getWire] ne "NULL"} {
+            error "eco_route: held net $name has a wire of its own after the route"
+        }
+        $wire attach $net
+        # A guide is put at the head of the net's list, so the kept list is
+        # written back to front to keep its order
+        foreach guide [lreverse $guides] {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested on_pin jumper
+            set rect [odb::Rect]
+            $rect init $x0 $y0 $x1 $y1
+            set new [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+            $new setIsConnectedToTerm $on_pin
+            $new setIsJumper $jumper
+        }
+    }
+    set held [dict create]
 }
 
 # A box {x0 y0 x1 y1} grown to hold a point
@@ -184,54 +234,6 @@ proc eco_route::grow {box x y} {
     }
     lassign $box x0 y0 x1 y1
     return [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-}
-
-# Writes the net's wire again from decoded ops, every path with the type
-proc eco_route::encode {net ops type} {
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [$net getWire]
-    foreach entry $ops {
-        set args [lrange $entry 1 end]
-        switch -- [lindex $entry 0] {
-            path - junction {
-                # A path begins on a layer, a junction at an earlier point
-                lassign $args start rule
-                if {$rule eq ""} {
-                    $encoder newPath $start $type
-                } else {
-                    $encoder newPath $start $type $rule
-                }
-            }
-            point   { $encoder addPoint {*}$args }
-            via     { $encoder addVia {*}$args }
-            techvia { $encoder addTechVia {*}$args }
-            rect    { $encoder addRect {*}$args }
-            iterm   { $encoder addITerm {*}$args }
-            bterm   { $encoder addBTerm {*}$args }
-        }
-    }
-    $encoder end
-}
-
-# Gcell lines of the block as dicts, for eco_route::decode
-proc eco_route::grid_lines {} {
-    set grid [[ord::get_db_block] getGCellGrid]
-    if {$grid eq "NULL"} {
-        error "eco_route: the block has no gcell grid"
-    }
-    set lines {}
-    foreach axis {X Y} {
-        set values [$grid getGrid$axis]
-        if {![llength $values]} {
-            error "eco_route: the gcell grid has no $axis lines"
-        }
-        set dict [dict create]
-        foreach value $values {
-            dict set dict $value 1
-        }
-        lappend lines $dict
-    }
-    return $lines
 }
 
 # Takes up a net's wire and records why; returns 1 if it had one
@@ -313,38 +315,48 @@ proc eco_route::markers {report} {
 # Detailed route
 # ----------------------------------------------------------------------
 
-# One detailed route. It can stop with DRT-1231 (a pin without access
-# point) on a net whose stored wire the read-back gives an end that no
-# access point of this session matches; that net is taken up and the route
-# is started again. A clock net is not taken up: the stage stops instead.
+# One detailed route, in an OpenROAD process of its own
+# (flow/eco_route_worker.tcl) on a copy of the database: a second
+# detailed_route in one session keeps the router's state of the first, and
+# refused every net that had been held in the first route as not connected
+# to the design (DRT-0218, run 24), while a new session read the same nets
+# without complaint. The worker holds every routed net, routes the nets
+# without wire and writes their wires out by name, and they are written
+# into this session's database here.
+#
+# It can stop with DRT-1231 (a pin without access point); the net is then
+# taken up and the route started again. A clock net is not taken up: the
+# stage stops instead. Returns the router's markers.
 proc eco_route::detailed {drc_report} {
+    variable worker_peak
+    variable worker_held
     set block [ord::get_db_block]
-    # The router's thread count is pinned as in the route stage
-    if {[info exists ::env(ROUTE_THREADS)]} {
-        set_thread_count $::env(ROUTE_THREADS)
-    } else {
-        set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
-    }
-    set log [file rootname $drc_report].log
+    set stem  [file rootname $drc_report]
+    set log   $stem.log
+    set wires ${stem}_wires.tcl
+    set ::env(ECO_ROUTE_IN)       ${stem}_in.odb
+    set ::env(ECO_ROUTE_DRC)      $drc_report
+    set ::env(ECO_ROUTE_WIRES)    $wires
+    set ::env(ECO_ROUTE_END_ITER) $eco_route::end_iteration
     for {set attempt 1} {1} {incr attempt} {
-        file delete $drc_report
-        set command [list detailed_route -output_drc $drc_report -verbose 1 \
-                         -droute_end_iter $eco_route::end_iteration]
-        if {![catch {tee -file $log $command} message]} {
-            break
-        }
-        set pins {}
+        file delete $drc_report $wires
+        write_db ${stem}_in.odb
+        set failed [catch {exec openroad -exit -no_init -no_splash flow/eco_route_worker.tcl >& $log} message]
         set file [open $log]
-        foreach line [split [read $file] \n] {
-            if {[regexp {DRT-1231\]\s+Pin (\S+) does not have access point} $line -> pin]} {
-                lappend pins $pin
-            }
-        }
+        set text [read $file]
         close $file
-        if {![llength $pins] || $attempt >= $eco_route::attempts} {
-            error "detailed route failed on attempt $attempt: $message"
+        foreach {- peak} [regexp -all -inline {peak = ([\d.]+) \(MB\)} $text] {
+            set worker_peak [expr {max($worker_peak, $peak)}]
         }
-        set wires 0
+        if {!$failed} break
+        set pins {}
+        foreach {- pin} [regexp -all -inline {DRT-1231\]\s+Pin (\S+) does not have access point} $text] {
+            lappend pins $pin
+        }
+        if {![llength $pins] || $attempt >= $eco_route::attempts} {
+            error "detailed route failed on attempt $attempt, see $log: [lindex [split [string trim $message] \n] end]"
+        }
+        set taken 0
         foreach pin [lsort -unique $pins] {
             set term [$block findITerm $pin]
             if {$term eq "NULL"} {
@@ -357,24 +369,221 @@ proc eco_route::detailed {drc_report} {
             if {[$net getSigType] eq "CLOCK"} {
                 error "DRT-1231 on $pin of clock net [$net getName], which the ECO may not take up"
             }
-            incr wires [eco_route::take_up $net "DRT-1231 on $pin"]
+            incr taken [eco_route::take_up $net "DRT-1231 on $pin"]
             puts "ECO route: DRT-1231 on $pin of [$net getName], taken up"
         }
         # A pin of a net that is already taken up would stop the next
         # attempt in the same place
-        if {!$wires} {
-            error "DRT-1231 on nets without wires, so a new attempt cannot pass: $message"
+        if {!$taken} {
+            error "DRT-1231 on nets without wires, so a new attempt cannot pass, see $log"
         }
     }
+    file delete ${stem}_in.odb
     if {![file exists $drc_report]} {
         error "the detailed route wrote no marker report $drc_report"
     }
+    set worker_held [eco_route::import $wires]
     return [eco_route::markers $drc_report]
 }
 
-# Moves the named cells two rows and legalizes them with every other cell
-# locked; their nets are taken up
-proc eco_route::move_cells {names} {
+# ----------------------------------------------------------------------
+# Wires by name, between the worker and the ECO session
+# ----------------------------------------------------------------------
+
+# Offsets of the wire's patches in order. The wire decoder gives them to no
+# script, so they are read from the stored opcodes: a patch is opcode 14
+# (low five bits) with its first offset, then three operands (opcode 11).
+proc eco_route::patches {wire} {
+    set offsets {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) != 14} continue
+        lappend offsets [$wire getData $i]
+        for {set k 1} {$k <= 3} {incr k} {
+            if {$i + $k >= $length || ([$wire getOpcode [expr {$i + $k}]] & 0x1f) != 11} {
+                error "eco_route::patches: the patch at opcode $i of [[$wire getNet] getName] has no three operands"
+            }
+            lappend offsets [$wire getData [expr {$i + $k}]]
+        }
+        incr i 3
+    }
+    return $offsets
+}
+
+# A routed wire as a list of ops that name layers, vias and pins, so that
+# eco_route::encode can write it into another database
+proc eco_route::decode {net} {
+    set wire    [$net getWire]
+    set patches [eco_route::patches $wire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {1} {
+        set op [$decoder next]
+        switch -- $op {
+            0 - 1 {
+                # PATH or JUNCTION; a net with a non-default rule is not
+                # routed by an ECO (clock nets are never taken up)
+                if {[$decoder peek] == 11} {
+                    error "eco_route::decode: [$net getName] has a wire with a non-default rule"
+                }
+                if {$op == 0} {
+                    lappend ops [list path [[$decoder getLayer] getName]]
+                } else {
+                    lappend ops [list junction [$decoder getJunctionValue]]
+                }
+            }
+            4  { lappend ops [list point {*}[$decoder getPoint]] }
+            5  { lappend ops [list point {*}[$decoder getPoint_ext]] }
+            6  { lappend ops [list via [[$decoder getVia] getName]] }
+            7  { lappend ops [list techvia [[$decoder getTechVia] getName]] }
+            8  {
+                if {[llength $patches] < 4} {
+                    error "eco_route::decode: [$net getName] has more patches than opcodes"
+                }
+                lappend ops [list rect {*}[lrange $patches 0 3]]
+                set patches [lrange $patches 4 end]
+            }
+            9  {
+                set iterm [$decoder getITerm]
+                lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+            10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
+            12 { break }
+            default {
+                error "eco_route::decode: op $op in the wire of [$net getName] is not handled"
+            }
+        }
+    }
+    if {[llength $patches]} {
+        error "eco_route::decode: [$net getName] has fewer patches than opcodes"
+    }
+    return $ops
+}
+
+# Writes a net's wire from ops of eco_route::decode, every path ROUTED
+proc eco_route::encode {net ops} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach entry $ops {
+        set args [lrange $entry 1 end]
+        switch -- [lindex $entry 0] {
+            path {
+                set layer [$tech findLayer [lindex $args 0]]
+                if {$layer eq "NULL"} {
+                    error "eco_route::encode: no layer [lindex $args 0] for [$net getName]"
+                }
+                $encoder newPath $layer ROUTED
+            }
+            junction { $encoder newPath [lindex $args 0] ROUTED }
+            point    { $encoder addPoint {*}$args }
+            via {
+                set via [$block findVia [lindex $args 0]]
+                if {$via eq "NULL"} {
+                    error "eco_route::encode: no block via [lindex $args 0] for [$net getName]"
+                }
+                $encoder addVia $via
+            }
+            techvia {
+                set via [$tech findVia [lindex $args 0]]
+                if {$via eq "NULL"} {
+                    error "eco_route::encode: no via [lindex $args 0] for [$net getName]"
+                }
+                $encoder addTechVia $via
+            }
+            rect     { $encoder addRect {*}$args }
+            iterm {
+                lassign $args inst_name mterm_name
+                set inst [$block findInst $inst_name]
+                set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $mterm_name]}]
+                if {$iterm eq "NULL"} {
+                    error "eco_route::encode: no pin $inst_name/$mterm_name for [$net getName]"
+                }
+                $encoder addITerm $iterm
+            }
+            bterm {
+                set bterm [$block findBTerm [lindex $args 0]]
+                if {$bterm eq "NULL"} {
+                    error "eco_route::encode: no port [lindex $args 0] for [$net getName]"
+                }
+                $encoder addBTerm $bterm
+            }
+            default {
+                error "eco_route::encode: op [lindex $entry 0] is not handled"
+            }
+        }
+    }
+    $encoder end
+}
+
+# Reads the worker's wires file: the number of nets that it held, then a
+# net and its ops a line. Returns the number held.
+proc eco_route::import {path} {
+    set block [ord::get_db_block]
+    set file  [open $path]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set first [lindex $lines 0]
+    if {[lindex $first 0] ne "held" || ![string is integer -strict [lindex $first 1]]} {
+        error "eco_route::import: $path does not begin with the count of held nets"
+    }
+    set count 0
+    foreach line [lrange $lines 1 end] {
+        if {[llength $line] != 3 || [lindex $line 0] ne "net"} {
+            error "eco_route::import: cannot read a line of $path"
+        }
+        lassign $line - name ops
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_route::import: $path names $name, which is not a net"
+        }
+        if {![dict exists $eco_route::taken $name]} {
+            error "eco_route::import: $path gives a wire to $name, which this route did not take up"
+        }
+        eco_route::encode $net $ops
+        incr count
+    }
+    puts "ECO route: wires of $count nets written from $path"
+    return [lindex $first 1]
+}
+
+# Bounding box of each routed signal net's wire that is not a clock net and
+# not taken up, by name, for the nets near a marker
+proc eco_route::wire_boxes {} {
+    set boxes [dict create]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![eco_route::routable $net] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" || [dict exists $eco_route::taken [$net getName]]} continue
+        set box {}
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $item]} {
+                set shape [$item cget -shape]
+                set box [eco_route::grow $box [$shape xMin] [$shape yMin]]
+                set box [eco_route::grow $box [$shape xMax] [$shape yMax]]
+            }
+        }
+        if {[llength $box]} {
+            dict set boxes [$net getName] $box
+        }
+    }
+    return $boxes
+}
+
+# Prepares the next round: moves the named cells two rows and legalizes
+# them with every other cell locked, takes up the given nets, which keep
+# the guides that they had, and takes up every routable net without a
+# wire: the nets of the moved cells, and any net that the global router
+# routed again on its own.
+proc eco_route::next_round {names nets reason} {
     set block  [ord::get_db_block]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
     set core   [$block getCoreArea]
@@ -389,12 +598,23 @@ proc eco_route::move_cells {names} {
         $inst setLocation $x [expr {$y + $step}]
         puts "ECO route: $name moved by [expr {$step / double([$block getDbUnitsPerMicron])}] um"
     }
-    eco_legalize $names
+    if {[llength $names]} {
+        eco_legalize $names
+    }
     global_route -end_incremental -allow_congestion
+    foreach net $nets {
+        eco_route::take_up $net $reason
+    }
     foreach name $names {
         foreach net [eco_route::signal_nets [$block findInst $name]] {
             eco_route::take_up $net "net of moved cell $name"
         }
+    }
+    foreach net [$block getNets] {
+        if {![eco_route::routable $net] || [$net getWire] ne "NULL"} continue
+        if {[dict exists $eco_route::taken [$net getName]]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        eco_route::take_up $net "no wire after global route"
     }
 }
 
@@ -482,7 +702,7 @@ proc eco_route::rewired {} {
 }
 
 # Routes the touched nets and every net on a new, resized or moved cell,
-# with every other wire FIXED, and returns the router's marker count (0:
+# with every other signal net held as a special net, and returns the router's marker count (0:
 # the call stops with an error otherwise). The summary goes to
 # <report stem>_route.txt.
 proc eco_reroute {touched_nets drc_report} {
@@ -531,33 +751,11 @@ proc eco_reroute {touched_nets drc_report} {
         eco_route::take_up $net "no wire after global route"
     }
 
-    # Every other wire: taken up when an end with zero extension lies on a
-    # gcell line, FIXED otherwise
-    lassign [eco_route::grid_lines] grid_x grid_y
-    set fixed       {}
-    set boxes       [dict create]
-    set clock_lines 0
-    foreach net [$block getNets] {
-        if {![eco_route::routable $net] || [$net getWire] eq "NULL"} continue
-        if {[dict exists $eco_route::taken [$net getName]]} continue
-        lassign [eco_route::decode $net $grid_x $grid_y] ops on_line box
-        if {$on_line && [$net getSigType] ne "CLOCK"} {
-            eco_route::take_up $net "zero-extension end on a gcell line"
-            continue
-        }
-        incr clock_lines $on_line
-        eco_route::encode $net $ops FIXED
-        lappend fixed $net
-        if {[$net getSigType] ne "CLOCK" && [llength $box]} {
-            dict set boxes [$net getName] $box
-        }
-    }
     set counts [dict create]
     dict for {name reason} $eco_route::taken {
         dict incr counts $reason
     }
-    puts "ECO route: [dict size $eco_route::taken] nets taken up ([join [lmap {r n} $counts {string cat "$r $n"}] {, }]),\
-          [llength $fixed] wires FIXED, $clock_lines clock nets with zero-extension ends on gcell lines kept"
+    puts "ECO route: [dict size $eco_route::taken] nets taken up ([join [lmap {r n} $counts {string cat "$r $n"}] {, }])"
     puts "ECO route round 1 nets: [join [dict keys $eco_route::taken] { }]"
 
     set unguided {}
@@ -580,10 +778,16 @@ proc eco_reroute {touched_nets drc_report} {
     foreach name $changed_cells {
         dict set changed $name 1
     }
+    set eco_route::worker_peak 0
+    set eco_route::worker_held 0
+    set held_most 0
     for {set round 1} {1} {incr round} {
+        set boxes   [eco_route::wire_boxes]
         set begun   [clock seconds]
         set markers [eco_route::detailed $drc_report]
         set seconds [expr {[clock seconds] - $begun}]
+        set held_most [expr {max($held_most, $eco_route::worker_held)}]
+        puts "ECO route round $round: $eco_route::worker_held nets held as special"
         incr route_seconds $seconds
         lappend round_log [format "  round %d: %d markers after %d min %02d s" \
                                $round [llength $markers] [expr {$seconds / 60}] [expr {$seconds % 60}]]
@@ -640,25 +844,17 @@ proc eco_reroute {touched_nets drc_report} {
             }
         }
         set to_move [lsort -unique $to_move]
-        if {[llength $to_move]} {
-            eco_route::move_cells $to_move
-            lappend moved {*}$to_move
-        }
-        set names {}
-        foreach net $next {
-            eco_route::take_up $net "named by or near a marker"
-            lappend names [$net getName]
-        }
-        puts "ECO route round [expr {$round + 1}] nets: [join [lsort -unique $names] { }]"
+        lappend moved {*}$to_move
+        set next [lsort -unique $next]
+        set before [dict keys $eco_route::taken]
+        eco_route::next_round $to_move $next "named by or near a marker"
+        set names [lmap name [dict keys $eco_route::taken] {
+            if {$name in $before} continue
+            set name
+        }]
+        puts "ECO route round [expr {$round + 1}] nets: [join [lsort $names] { }]"
     }
 
-    # The FIXED wires are ROUTED again; a net whose wire the router took up
-    # has none
-    foreach net $fixed {
-        if {[$net getWire] ne "NULL"} {
-            eco_route::encode $net [lindex [eco_route::decode $net {} {}] 0] ROUTED
-        }
-    }
     set rewired [eco_route::rewired]
     set markers [llength $markers]
     set counts [dict create]
@@ -673,7 +869,7 @@ proc eco_reroute {touched_nets drc_report} {
     dict for {reason count} $counts {
         puts $file [format "  %-42s %10d" $reason $count]
     }
-    puts $file [format "%-44s %10d" "wires FIXED for the route" [llength $fixed]]
+    puts $file [format "%-44s %10d" "nets held as special for the route" $held_most]
     puts $file [format "%-44s %10d" "cells moved off a marker" [llength $moved]]
     puts $file [format "%-44s %10d" "untouched nets rewired" [llength $rewired]]
     puts $file [format "%-44s %10d" "router markers" $markers]
@@ -681,6 +877,7 @@ proc eco_reroute {touched_nets drc_report} {
     puts $file [format "%-44s %7d min" "detailed route time" [expr {$route_seconds / 60}]]
     puts $file [format "%-44s %7d min" "time of the whole call" [expr {$total / 60}]]
     puts $file [format "%-44s %10s" "peak memory of the session" [lrange $peak 1 2]]
+    puts $file [format "%-44s %7.1f GB" "peak memory of the route workers" [expr {$eco_route::worker_peak / 1024.0}]]
     puts $file [join $round_log \n]
     if {[llength $rewired]} {
         puts $file "untouched nets rewired: [join [lrange $rewired 0 49] { }]"
