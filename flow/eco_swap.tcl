@@ -116,12 +116,17 @@ proc eco_swap::mend {report hold_margin setup_guard} {
     set misses     [eco_swap::electrical_violations]
     set swaps      0
     set unmended   {}
-    set path_ends  [find_timing_paths -path_delay min -slack_max $hold_margin \
-                        -group_path_count 1000 -endpoint_path_count 1]
-    puts $report "endpoints under the $hold_margin ps hold margin: [llength $path_ends]"
+    # The endpoints are named before the first swap: a swap updates the
+    # timing graph, and a path end found before it then points into freed
+    # memory (the second endpoint of run 24 crashed the session there)
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [[$path_end vertex] pin]]
+    }
+    puts $report "endpoints under the $hold_margin ps hold margin: [llength $endpoints]"
 
-    foreach path_end $path_ends {
-        set endpoint [get_full_name [[$path_end vertex] pin]]
+    foreach endpoint $endpoints {
         set tried    [dict create]
         while {1} {
             set worst [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -endpoint_path_count 1] 0]
