@@ -12,17 +12,19 @@
 # eco_reroute routes the touched nets, and the nets of every cell that
 # the ECO added, resized or moved, and leaves every other wire as it was:
 #
-# - Every other signal net is held as a special net for the detailed
-#   route: its wire is detached from it and its shapes are written as
-#   special wires, which the router takes as fixed shapes of that net. It
-#   neither rips them up nor routes the net, and pin access is computed
-#   only for the pins of the nets that it routes. After the route the
-#   special wires go and the detached wire is attached again unchanged.
+# - Each route runs in an OpenROAD session of its own
+#   (flow/eco_route_worker.tcl) on a copy of the database, since a second
+#   detailed_route in one session keeps the first one's state. There every
+#   other signal net is held as a special net: its wire is detached from it
+#   and its shapes are written as special wires, which the router takes as
+#   fixed shapes of that net. It neither rips them up nor routes the net,
+#   and pin access is computed only for the pins of the nets that it
+#   routes. The held nets' route guides are taken off, since the router
+#   reads the guides of every net, and the stored access points are
+#   cleared. The routed nets' wires come back to this session by name.
 #   (With the wires held as FIXED regular wires instead, run 23, the
 #   router still visited every net in its first two passes, 20 minutes
 #   each, and ended with 12 markers that it could not clear.)
-# - The held nets' route guides are taken off for the route, since the
-#   router reads the guides of every net, and put back after it.
 # - Where markers stay after a route, the untouched signal nets that they
 #   name are taken up and routed again, round by round up to
 #   eco_route::rounds, with every untouched signal net whose wire comes
@@ -106,8 +108,9 @@ proc eco_route::raw {wire} {
 # ----------------------------------------------------------------------
 
 # Route guides of a net as {layer via_layer x0 y0 x1 y1 congested
-# on_pin jumper}. The detailed router refuses a guide on a pin without its
-# flag as not connected to the design (run 24).
+# on_pin jumper}, all that eco_route::release_all needs to put a held net's
+# guides back as they were (make test-eco-route compares them). The route
+# worker never puts them back: its database is thrown away.
 proc eco_route::guides {net} {
     set guides {}
     foreach guide [$net getGuides] {
