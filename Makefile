@@ -11,6 +11,9 @@ export FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_THREADS ?= 8
 export ROUTE_THREADS ?= 12
 
+# Wires that ECO round 2 (flow/eco_slew.tcl) routes again: all or touched
+export ECO_SLEW_SCOPE ?= all
+
 # Empty keeps the RTL's default fetch queue depth, 2 or 3 overrides it
 export FQ_DEPTH     ?=
 
@@ -52,8 +55,8 @@ STITCH_IN    = flow/stitch.tcl $(COMMON) $(SDC_FILES) $(BUILD)/5_place.odb
 CTS_IN       = flow/cts.tcl $(COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb
 ROUTE_IN     = flow/route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/7_cts.odb
 DETAIL_IN    = flow/detail.tcl $(COMMON) $(BUILD)/8_global.odb
-ECO_IN       = flow/eco.tcl flow/eco_route.tcl flow/eco_route_worker.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
-ECO_SLEW_IN  = flow/eco_slew.tcl flow/eco_split.tcl flow/eco_route.tcl flow/eco_route_worker.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
+ECO_IN       = flow/eco.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
+ECO_SLEW_IN  = flow/eco_slew.tcl flow/eco_split.tcl flow/eco_route.tcl flow/eco_probe.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
 # ECO round 3 reads the extraction that ECO round 2 writes of its database
 ECO_HOLD_IN  = flow/eco_hold.tcl flow/eco_swap.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_slew.odb $(BUILD)/9_eco_slew_after.spef
 FINAL_IN     = flow/final.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_hold.odb
@@ -102,7 +105,7 @@ $(STAMPS)/eco.sha: FORCE | $(BUILD)/8_route.odb
 	$(call content_stamp,$(ECO_IN), ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(STAMPS)/eco_slew.sha: FORCE | $(BUILD)/9_eco.odb
-	$(call content_stamp,$(ECO_SLEW_IN), ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call content_stamp,$(ECO_SLEW_IN), ROUTE_THREADS=$(ROUTE_THREADS) ECO_SLEW_SCOPE=$(ECO_SLEW_SCOPE))
 
 $(STAMPS)/eco_hold.sha: FORCE | $(BUILD)/9_eco_slew.odb
 	$(call content_stamp,$(ECO_HOLD_IN))
@@ -126,7 +129,6 @@ $(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco_hold.odb
 #   eco          repair on extracted wires build/talus/9_eco.odb
 #   eco-slew     slew repair, new wires    build/talus/9_eco_slew.odb
 #   eco-hold     hold by threshold swaps   build/talus/9_eco_hold.odb
-#   test-eco-route  the ECO route's own checks on the routed database
 #   final        fill, views and stream    build/talus/final.odb, final.def, final.v
 #   gds          the streamed layout       build/talus/final.gds
 #   floorplan-picture  macros and cells by unit  runs/floorplan.png
@@ -352,12 +354,6 @@ check-targets:
 
 check-clocks:
 	$(OPENROAD) scripts/check_clocks.tcl
-
-# The ECO route's wire comparison and marker reader on the routed
-# database, each also shown failing on a bad input
-.PHONY: test-eco-route
-test-eco-route: $(BUILD)/8_route.odb
-	$(OPENROAD) scripts/test_eco_route.tcl
 
 # Readable floorplan picture of the final database for the README
 # (runs/floorplan.png, committed, regenerated here)

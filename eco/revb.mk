@@ -8,8 +8,8 @@ REVB_LOGS   := $(REVB)/logs
 
 # Both stages read the incremental routing procs, whose detailed route
 # runs on ROUTE_THREADS
-REVB_PINS_IN  = eco/revb.tcl flow/eco_route.tcl flow/eco_route_worker.tcl $(COMMON) $(SDC_FILES) flow/pins/east_rev_b.pins $(BUILD)/final.odb
-REVB_FINAL_IN = eco/revb_final.tcl flow/eco_route.tcl flow/eco_route_worker.tcl flow/eco_swap.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(REVB)/1_pins.odb
+REVB_PINS_IN  = eco/revb.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) flow/pins/east_rev_b.pins $(BUILD)/final.odb
+REVB_FINAL_IN = eco/revb_final.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(REVB)/1_pins.odb
 
 $(REVB_STAMPS)/pins.sha: FORCE | $(BUILD)/final.odb
 	@mkdir -p $(REVB_STAMPS)

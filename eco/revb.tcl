@@ -268,8 +268,6 @@ puts $report [format "%-32s %10d" "cells resized" $resized]
 puts $report [format "%-32s %10d" "cells moved" $moved]
 puts $report [format "%-32s %10d" "nets rerouted" [dict size $touched]]
 puts $report [format "%-32s %10d" "router markers" $markers]
-puts $report "route of the touched nets"
-puts $report [exec cat $revb_reports/1_pins_drc_route.txt]
 puts $report [format "%-32s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "%-32s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $report

@@ -9,7 +9,6 @@ source flow/eco_swap.tcl
 
 set revb_dir     build/talus_revb
 set revb_reports $revb_dir/reports
-file delete $revb_reports/2_final_drc_route.txt
 
 set ::clock_tree_built 1
 load_design $revb_dir/1_pins.odb flow/talus_func.sdc
@@ -154,10 +153,6 @@ summary $report "after the slew swaps"
 puts $report [format "%-32s %10d" "cells added or resized" $repaired]
 puts $report [format "%-32s %10d" "cells removed" $removed]
 puts $report [format "%-32s %10d" "router markers" $markers]
-if {[file exists $revb_reports/2_final_drc_route.txt]} {
-    puts $report "route of the touched nets"
-    puts $report [exec cat $revb_reports/2_final_drc_route.txt]
-}
 
 # ----------------------------------------------------------------------
 # Fill, database, DEF, netlist and GDS stream, as in the final stage

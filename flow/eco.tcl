@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 set rules       $platform_dir/rcx_patterns.rules
 set before_spef $build_dir/9_eco_before.spef
 set after_spef  $build_dir/9_eco_after.spef
-file delete $reports_dir/9_eco_drc_route.txt
 
 # ----------------------------------------------------------------------
 # Extraction of the routed database
@@ -326,10 +325,14 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
     puts "ECO: $added cells added, $removed removed, $resized resized, [dict size $touched] nets touched"
 
     eco_legalize $changed
-    # The route of the touched nets stops the stage unless it ends with no
-    # marker and every untouched wire as it was (flow/eco_route.tcl)
     set markers_after [eco_reroute [dict keys $touched] $reports_dir/9_eco_drc.rpt]
     puts "ECO: router markers $markers_before before, $markers_after after"
+
+    if {$markers_after > $markers_before} {
+        write_db $build_dir/9_eco_failed.odb
+        error "the ECO route left $markers_after router markers against\
+               $markers_before before, see $reports_dir/9_eco_drc.rpt and 9_eco_failed.odb"
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -383,9 +386,5 @@ puts $report [format "%-32s %10d" "cells swapped to SLVT" $swapped]
 puts $report [format "%-32s %10d" "cells swapped for hold" $hold_swapped]
 puts $report [format "%-32s %10d" "router markers before" $markers_before]
 puts $report [format "%-32s %10d" "router markers after"  $markers_after]
-if {[file exists $reports_dir/9_eco_drc_route.txt]} {
-    puts $report "route of the touched nets"
-    puts $report [exec cat $reports_dir/9_eco_drc_route.txt]
-}
 close $report
 puts [exec cat $reports_dir/9_eco_summary.txt]

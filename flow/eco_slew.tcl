@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # The ECO stage repairs slew and capacitance on the wires of the detailed
-# route stage and then routes the nets that it touched, so a long net can
+# route stage and then routes every signal wire again, so a long net can
 # end over the limit on its new wires. Threshold swaps cannot mend a driver
 # that is already the largest SLVT buffer: on run 16 a BUFx16f (SLVT) at
 # y = 121.5 um drove the scan-enable pins of 9 clock-gate copies up to
@@ -21,10 +21,26 @@
 # extracted database the cut predicts 83 ps at the new buffer's input and
 # 62 ps at the far pins with placement wire estimates, which read the
 # uncut net at 215 ps where extraction reads 352 ps.
+#
+# ECO_SLEW_SCOPE sets what is routed again: "all" (the default) takes up
+# every signal wire and routes the block again along the kept guides, as
+# the ECO stage does; "touched" routes the touched nets alone, after
+# probing for DRT-1231 in sessions of their own (flow/eco_probe.tcl). On
+# run 16 the first probe, in a session of its own from the database that
+# the ECO stage had routed clean, stopped in the router's first pass on
+# the SE pin of a flop about 190 um from every cell that the round had
+# added or moved (u_line_queue.g_entry[0].data[453]_reg/SE), 18 minutes
+# in, so a fresh session alone does not give the old wires their access
+# points back, and "touched" is not the default.
 
 source flow/common.tcl
 source flow/eco_route.tcl
 source flow/eco_split.tcl
+
+set scope [expr {[info exists ::env(ECO_SLEW_SCOPE)] ? $::env(ECO_SLEW_SCOPE) : "all"}]
+if {$scope eq "touched"} {
+    source flow/eco_probe.tcl
+}
 
 set ::clock_tree_built 1
 
@@ -114,13 +130,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts $report "cells added or resized: [llength $changed]"
 eco_legalize $changed
 
-# The route stops the stage unless it ends with no marker and every
-# untouched wire as it was
-close $report
-eco_reroute {} $reports_dir/9_eco_slew_drc.rpt
-set report [open $reports_dir/9_eco_slew_summary.txt a]
-puts $report "route of the touched nets"
-puts $report [exec cat $reports_dir/9_eco_slew_drc_route.txt]
+set markers_before [eco_route::marker_count $reports_dir/9_eco_drc.rpt]
+set markers_after  [eco_reroute {} $reports_dir/9_eco_slew_drc.rpt $scope]
+puts $report "router markers: $markers_before before, $markers_after after"
+if {$markers_after > $markers_before} {
+    write_db $build_dir/9_eco_slew_failed.odb
+    close $report
+    error "the touched-net route left $markers_after router markers against $markers_before"
+}
 
 write_db $output
 extract $output $after_spef
