@@ -1,16 +1,19 @@
 .. ----------------------------------------------------------------------
-.. history.rst   Run history of both revisions, runs 15 to 22
+.. history.rst   Run history of both revisions, runs 15 to 24
 .. ----------------------------------------------------------------------
 
 ==============================
-Run history: runs 15 to 22
+Run history: runs 15 to 24
 ==============================
 
 Rev A reached SIGNOFF PASS in run 17 on commit ``d9b0998``, and rev B in
 the rev B I/O ECO on run 17's final database (run 17B) on commit
 ``c2f9a9e``. A clean clone built both revisions again in runs 18 to 20 and
-gave the same verdicts. Runs 21 and 22 probed the route of the touched nets
-in the ECO stage, which the flow replaces by a route of every signal wire.
+gave the same verdicts. Runs 21 to 24 tried the route of the touched nets
+in the ECO stage in place of the route of every signal wire; run 24 routed
+it to 0 router markers and built rev A on it, but that rev A failed the
+sign-off's routing and drc checks, so the flow keeps the route of every
+signal wire.
 Each run's record holds the tool's own lines and the reports, and the run
 table is runs/runs.rst.
 
@@ -44,6 +47,12 @@ Run    Commit    What ran                              Record
                  routing; probes of the ECO route      routing, ECO route probes (runs/run21.rst)
 22     79053a1   probes of the ECO route in copies of  Run record: run 22, ECO route of the touched
                  the flow                              nets, probe (runs/run22.rst)
+23     9bd1320   the ECO route with other wires FIXED  Run record: run 23, ECO route of the touched
+                 as a stage, on a branch               nets (runs/run23.rst)
+24     91230a8   the ECO route with other nets held    Run record: run 24, ECO route of the touched
+                 as special nets; rev A's ECO rounds,  nets (runs/run24.rst)
+                 final stage, views and sign-off on
+                 it (SIGNOFF FAIL); taken back
 =====  ========  ====================================  ============================================
 
 2 Rev A
@@ -199,7 +208,7 @@ The later stages were not run there.
 
 The ECO stages, rev B's too, take up every signal wire and route the block
 again along the kept guides (pending row ``eco_incremental_route``). A route
-of the touched nets alone was tried in runs 15, 16, 21, 22 and 23, and the
+of the touched nets alone was tried in runs 15, 16 and 21 to 24, and the
 following table gives each attempt. The probes of runs 21 and 22 ran in
 copies of the flow, which they left unchanged. Run 22 ran four routes on run
 21's routed database, two of them stopped by hand, and wrote no database of
@@ -243,6 +252,12 @@ Run, commit   Nets taken up               Other    Result
 23, 9bd1320   the same, then also the     FIXED    the same 12 markers at the same boxes after the
               1,083 untouched nets                 second round (44 min); stopped
               within 1 um of a marker
+24, 61df6f3   404 touched, then the nets  special  the ECO stage with every other net held as a
+              that markers name and                special net and each round's route in a worker
+              their neighbours within              session: 13, 6, 1 and 0 markers after rounds 1
+              1 um (2,520 in all)                  to 4, 31 min of routing; rev A built on it
+                                                   failed the sign-off's routing and drc checks
+                                                   (869 and 293 markers against held wires)
 ============  ==========================  =======  ==================================================
 
 Run 15 took up the nets that stopped the router and ran it again in the
@@ -273,14 +288,21 @@ branch ``eco-touched-route``. Further rounds that took up the 16 nets that
 the 12 markers name, and moved the new cells on them, ended with the same
 12 markers at the same boxes, and so did a round that also took up the
 1,083 untouched nets within 1 um of them (run 23 record, section 3). Such a route was not
-tried on ECO rounds 2 and 3 or on the rev B ECO.
+tried on ECO rounds 2 and 3 or on the rev B ECO before run 24.
 
 The full reroute ended with 0 markers in 1 h 39 min in run 15
-(``68c24a2``) and in 1 h 18 min in run 16 (``cfdb4e1``). The flow at
-commit ``8052f7c`` keeps the full reroute, which the sign-off runs of both
-revisions used. Adopting a local route needs rev A's ECO rounds, the rev B
-ECO and both sign-off runs again (about 9 h of the machine), and that was
-not run.
+(``68c24a2``) and in 1 h 18 min in run 16 (``cfdb4e1``), and the sign-off
+runs 17 and 17B used it. Run 24 held the other nets as special nets, which
+the router takes as fixed shapes and for whose pins it computes no access
+points, and ran each round's route in a session of its own, because a
+second ``detailed_route`` in one session refused the nets held in the first
+(DRT-0218). The ECO stage then ended with 0 router markers after four
+rounds, and rev A was built again on it, but its sign-off failed routing
+(869 markers of the router's checker) and drc (293 errors in the kit's
+deck), each routing marker between a net that the route took up and
+another, mostly a held one: the router does not keep the corner,
+end-of-line and spacing rules against special wires (runs/run24.rst,
+section 6). The flow went back to the reroute of every wire (``ba231c7``).
 
 8 Other open items
 ==================

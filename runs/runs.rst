@@ -104,4 +104,24 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 23c  9bd1320     ECO stage,   \-       \-       \-        \-        12     \-          run23.rst (1,083 nets within
                  touched                                                               1 um of the markers taken up
                  nets alone                                                            too; same 12 markers; stopped)
+24a  (branch)    ECO stage,   \-       \-       \-        \-        13     \-          run24.rst (other nets held
+                 touched                                                               as special; segfault when
+                 nets alone                                                            the router stored access
+                                                                                       points)
+24c  (branch)    ECO stage    \-       \-       \-        \-        13     \-          run24.rst (access points
+                                                                                       cleared; round 2 stopped
+                                                                                       with DRT-0218)
+24f  61df6f3     ECO stage    +4.6     0        -2.4      0         0      \-          run24.rst (each round in a
+                                                                                       worker session; 0 markers
+                                                                                       after 4 rounds, 2,520 nets
+                                                                                       routed again)
+24   66b33c5     ECO round    +6.3     0        -2.5      0         0      \-          run24.rst (1 net cut, 234
+                 2                                                                     nets routed again in 2
+                                                                                       rounds, 6 min)
+24   91230a8     ECO round    +6.3     0        +5.0      \-        0      \-          run24.rst (2 threshold
+                 3 and final                                                           swaps)
+24   91230a8     sign-off     +6.3     0        +5.0      \-        869    9,064 um2   run24.rst (SIGNOFF FAIL:
+                                                                                       routing and drc, markers
+                                                                                       against held wires; main
+                                                                                       back to the full reroute)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

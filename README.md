@@ -85,23 +85,30 @@ The open rows of signoff/pending are listed below.
 | Row | Figure | Cause |
 |---|---|---|
 | `check_clocks` | clk port registers within 39.3 ps (slow) and 34.1 ps (fast) of the mean in run 17, 38.4 and 33.6 ps in run 17B, against 30 ps | wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5) |
-| `eco_incremental_route` | the ECO stages route every signal wire again; the route of the touched nets with every other wire FIXED ends its first round with 12 markers on M2, and second rounds on the 16 nets that they name, with the new cells on them moved, end with the same 12 at the same boxes, also with the 1,083 untouched nets within 1 um taken up (run 23, 1940cf4 and 9bd1320, branch eco-touched-route) | not settled; the markers lie at pins of existing cells whose nets the ECO changed, and the reroute of every wire clears them (runs/run22.rst, runs/run23.rst) |
+| `eco_incremental_route` | the ECO stages route every signal wire again; run 24's route of the touched nets (other nets held as special nets in a worker session, branch `eco-touched-route`) ended with 0 router markers in 38 min, but rev A built on it failed `signoff`: routing 869 markers, drc 293 errors (run 24, 91230a8) | the router does not keep the corner, end-of-line and spacing rules against the held special wires; every routing marker pairs a net that the route took up with another (runs/run24.rst, section 6) |
 | `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in eight tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
 | `slow_core_invalidate` | INVALIDATE reads 0 while a further walk is pending, with the core clock slower than about 267 MHz | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the frozen RTL is unchanged, and the integration notes, section 10.1, give the workaround |
 
-Release 1.0 is not marked. The rows above stand, and the route of the
-touched nets that the ECO stages are to use (branch `eco-touched-route`)
-does not yet end with 0 markers; adopting it means rebuilding both
-revisions and signing them off again.
+Release 1.0 is not marked. The rows above stand, the ECO stages still route
+every signal wire again, and no `make signoff` has run in one piece from a
+clean clone.
 
-Since run 17 the flow's stages on main are unchanged. Run 23 (runs/run23.rst) tried
-the route of the touched nets as a stage of its own, on a branch. The
-forecast of the ECO's cells at global routing (runs/eco_forecast.rst) found
-that a block-wide hold margin wide enough for the ECO's repairs costs about
-24 buffers for each one saved. The erratum of `slow_core_invalidate` and its
-workaround are in the integration notes, section 10.1.
+Since run 17 the flow's stages on main are unchanged but for the threshold
+swaps of ECO round 3, which now name their endpoints before the first swap
+(a crash of run 24's round 3 with two endpoints; with one endpoint, as in
+run 17, the swaps are the same, but that has not been rerun). Run 24
+(runs/run24.rst) built the route of the touched nets to 0 router markers
+on a branch and rev A on it: setup +6.3 ps and hold +5.0 ps at sign-off,
+ECO stage 38 min and ECO round 2 11 min, against 1 h 26 min and 1 h 29 min,
+but SIGNOFF FAIL on routing and drc, so it was taken back. The forecast of
+the ECO's cells at global routing (runs/eco_forecast.rst) found that a
+block-wide hold margin wide enough for the ECO's repairs costs about 24
+buffers for each one saved. The erratum of `slow_core_invalidate` and its
+workaround are in the integration notes, section 10.1. `make signoff` prints
+a table of the time of each stage (build/stage_times.txt) ahead of its
+verdicts.
 
-The history of runs 15 to 23 is in [runs/history.rst](runs/history.rst) and
+The history of runs 15 to 24 is in [runs/history.rst](runs/history.rst) and
 the run table in [runs/runs.rst](runs/runs.rst).
 
 ## Build
@@ -120,10 +127,12 @@ The following table gives the make targets.
 | `make signoff` | `make check-memory` (RAM and swap for `SIGNOFF_JOBS`), then every stage to GDS, `signoff run` and the own checks for rev A (`make signoff-reva`), then the same for rev B (`make signoff-revb`, own checks `make own-checks-revb`), then a summary of both verdicts and the own checks against signoff/pending |
 
 Each stage saves its database and reruns only when the content of its inputs
-changes. `FLOW_THREADS` (8) is fixed so that runs repeat exactly: from an
-empty build folder, a clean clone of commit `c2f9a9e` rebuilt the netlist
-and the databases up to global routing equal byte for byte to those of
-run 16.
+changes. `FLOW_THREADS` (8) and `ROUTE_THREADS` (12) are fixed so that runs
+repeat exactly: from an empty build folder, a clean clone of commit `c2f9a9e`
+rebuilt the netlist and the databases up to global routing equal byte for
+byte to those of run 16. Every stage, view session and sign-off run appends
+its start and end to `build/stage_times.txt`, and `make signoff` prints the
+table of them (scripts/stage_times.py) ahead of its verdicts.
 
 On this 15-core, 48 GB machine, synthesis to global routing took 32 min in
 that clone. In run 16 detailed routing took 1 h 19 min at 12 threads (peak
@@ -132,6 +141,10 @@ that clone. In run 16 detailed routing took 1 h 19 min at 12 threads (peak
 37.7 GB), and ECO round 3 and the final stage take 2 min each, so rev A
 takes about 4 h 50 min to GDS. The rev B ECO (`make revb`) takes 1 h 24 min
 (1 h 17 min of it the detailed route, peak 36.4 GB), and its views 4 min.
+With the route of the touched nets of run 24 (branch `eco-touched-route`),
+the ECO stage took 38 min and ECO round 2 10 min 47 s, but rev A built on it
+failed the sign-off (see Status), so the flow keeps the reroute of every
+wire.
 
 The full `signoff run` took 1 h 28 min for rev A and 1 h 59 min for rev B,
 each at `-j 2` with the machine to itself and a 40 GB swap file added. On
@@ -143,7 +156,8 @@ about 9 h 30 min. In the clean clone of runs 18 to 20 the routers ran slower
 on the same thread count (detailed routing 1 h 36 min, the ECO stage
 1 h 58 min, ECO round 2 1 h 48 min, the rev B ECO's first stage 1 h 45 min),
 rev A's `signoff run` took 1 h 46 min and rev B's 1 h 29 min, and both
-revisions together took about 11 h 20 min.
+revisions together took about 11 h 20 min. No `make signoff` has yet run
+in one piece from a clean clone.
 
 ## Test
 
@@ -180,7 +194,7 @@ The following table gives the folders of the repository.
 | flow/ | constraints by mode, one Tcl script per flow stage, pin order files |
 | eco/ | the rev B I/O ECO |
 | signoff/ | sign-off configuration, locked limits, pending list |
-| scripts/ | the project's own checks, the sign-off summary and memory check, the ECO forecast; the probes of runs 21 and 22 into the ECO's route are in scripts/route_probe/ at commit 557d6e0 |
+| scripts/ | the project's own checks, the sign-off summary, memory check and stage-time table, the ECO forecast; the probes of runs 21 and 22 into the ECO's route are in scripts/route_probe/ at commit 557d6e0 |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | run table, run records, run history, floorplan and layout pictures |
 | views/ | committed hand-off views of rev A and rev B |
