@@ -169,10 +169,10 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `29c68cf`, with an empty HOME, it printed
-"4 passed, 0 failed" after 15 min 15 s on this 15-core machine (a new one
-since the runs before run 21), beside the ECO route of run 23c. On
-`8052f7c`, with the machine to itself, it took 12 min 11 s.
+steps. On a clean clone of commit `947ea94`, with an empty HOME and the
+machine to itself, it printed "4 passed, 0 failed" after 11 min 55 s on this
+15-core machine. On `29c68cf`, beside the ECO route of run 23c, it took
+15 min 15 s.
 
 ## Tools
 
