@@ -220,9 +220,11 @@ after the second beat. With the enable clear, no tag or data SRAM is written.
 In both cases the line is collected in a fill buffer, which can match a lookup
 only once both beats have arrived. The victim is the first way of the set
 whose entry is invalid with correct parity, else the first way with a parity
-error, else the way given by the round-robin pointer of the bank. The pointer
-advances only when it chose a victim that is allocated. Both pointers are 0
-after a core reset and keep their values through an invalidate walk.
+error, else the way given by the round-robin pointer of the bank. The victim is
+chosen from the entries of the set as they stand when the request is accepted.
+The pointer advances only when it chose a victim that is allocated. Both
+pointers are 0 after a core reset and keep their values through an invalidate
+walk.
 
 7 Registers
 ===========

@@ -662,7 +662,9 @@ Run                            Content
                                during misses, a request held by L2 (model
                                case M6), victim tag, beat and new tag writes placed on each edge
                                from E0-2 to E0+2 of a redirect to another set of the same bank
-                               and way
+                               and way, redirects one or two edges before beat 1 to the line
+                               being filled or to another line of its set, with free ways and
+                               in a full set
 ``test=disabled``, seed 2      lines served from the fill buffer, enable changed during a fill
                                (M3), redirect between the beats (M4), one line in two ways (M8)
 ``test=invalidate``, seed 3    walks under traffic, during a fill (M5) and with redirects, code

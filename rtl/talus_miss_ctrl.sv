@@ -54,6 +54,7 @@ module talus_miss_ctrl (
   logic         missed_error;
   logic [3:0]   seen_valid;
   logic [3:0]   seen_error;
+  logic         seen_idle;
 
   logic [3:0]   clean_ways;
   logic [1:0]   choice;
@@ -108,6 +109,7 @@ module talus_miss_ctrl (
     miss_line  <= bank_line[miss_bank];
     seen_valid <= way_valid[4*miss_bank +: 4];
     seen_error <= way_error[4*miss_bank +: 4];
+    seen_idle  <= fill_idle;
   end
 
   // Parity count
@@ -177,8 +179,10 @@ module talus_miss_ctrl (
   // ==========================================================================
 
   // A miss seen while the redirect register is set belongs to the old stream,
-  // and one seen while busy is found again by the replay.
-  assign raise  = miss_seen && !flush && fill_idle && !walk_active && !walk_pending;
+  // and one seen while busy is found again by the replay. A lookup made while
+  // a fill was still being written can miss the line that the fill completes,
+  // and its ways are stale, so it is replayed as well.
+  assign raise  = miss_seen && !flush && seen_idle && fill_idle && !walk_active && !walk_pending;
   assign accept = miss_valid && miss_ready;
   assign take   = refill_valid && refill_ready;
 

@@ -1081,6 +1081,145 @@ module talus_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Redirects just before the second beat of a fill
+  // ----------------------------------------------------------------------------
+
+  // The fill of line X in one set of one bank has its beats gap edges apart,
+  // and a redirect to X or to another absent line Y of the set is sampled at
+  // edge R, lead edges before beat 1. Its lookup must wait for the fill, so X
+  // is requested once and stays resident, and Y takes the victim that the
+  // set holds once X is in.
+  task automatic planned_fill(input logic [25:0] line, input logic [25:0] target, input int gap, input int lead,
+                              input string what);
+    longint redirect_edge;
+
+    u_l2.hold_first = 1'b1;
+    redirect(line_address(line));
+    wait_l2_state(L2_FIRST_WAIT, line, 400, what);
+    redirect_edge   = u_l2.edge_count + 5;
+    u_l2.first_at   = redirect_edge + lead - gap;
+    u_l2.second_at  = redirect_edge + lead;
+    u_l2.hold_first = 1'b0;
+    ready_percent   = 100;
+    cycles(3);
+    redirect(line_address(target));
+    wait_bundles(1, 200, what);
+    if (u_checker.stream_start_edge != redirect_edge) begin
+      report_error($sformatf("%s: redirect sampled at edge %0d, planned %0d", what, u_checker.stream_start_edge,
+                             redirect_edge));
+    end
+
+    // Time for a second request to show, then park
+    cycles(40);
+    redirect(line_address(PARK_LINE));
+    ready_percent = 0;
+    cycles(2);
+    wait_quiet(600, what);
+  endtask
+
+  task automatic fill_edge_case(input int gap, input int lead, input int kind, output string result);
+    logic [25:0] line [6];
+    logic [25:0] filled;
+    logic [25:0] target;
+    logic [25:0] evicted;
+    logic [6:0]  index;
+    int          filled_requests;
+    int          target_requests;
+    int          victim;
+    bit          missed;
+    string       what;
+    string       kind_name [3];
+
+    kind_name = '{"same line", "other line, free way", "other line, full set"};
+    what      = $sformatf("fill edge, %s, beats %0d apart, redirect %0d before beat 1", kind_name[kind], gap, lead);
+    index = 7'(2 * roll(24) + roll(2));
+    for (int k = 0; k < 6; k++) begin
+      line[k] = VICTIM_LINE + 26'(128 * k) + 26'(index);
+    end
+    fast_l2();
+    ready_percent = 0;
+    empty_cache(what);
+    evicted = '0;
+
+    // Two ways taken, or all four and the pointer found
+    if (kind < 2) begin
+      for (int k = 0; k < 2; k++) begin
+        allocate_line(line[k]);
+        void'(set_fill(line[k], 4'b0000));
+      end
+      filled = line[2];
+      target = (kind == 0) ? filled : line[3];
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        allocate_line(line[k]);
+        void'(set_fill(line[k], 4'b0000));
+      end
+      find_victim(line[4], victim);
+      if (victim >= 0) begin
+        bank_pointer = victim;
+      end
+      void'(set_fill(line[4], 4'b0000));
+      filled  = line[5];
+      target  = set_line[bank_pointer];
+      evicted = set_line[(bank_pointer + 1) % 4];
+    end
+
+    filled_requests = u_l2.requests_of(filled);
+    target_requests = u_l2.requests_of(target);
+    planned_fill(filled, target, gap, lead, what);
+    void'(set_fill(filled, 4'b0000));
+    if (kind > 0) begin
+      void'(set_fill(target, 4'b0000));
+    end
+
+    // One request each
+    if (u_l2.requests_of(filled) != filled_requests + 1) begin
+      report_error($sformatf("%s: line %07h requested %0d times", what, filled, u_l2.requests_of(filled) - filled_requests));
+    end
+    if (kind > 0 && u_l2.requests_of(target) != target_requests + 1) begin
+      report_error($sformatf("%s: line %07h requested %0d times", what, target, u_l2.requests_of(target) - target_requests));
+    end
+
+    // Every line that the rule keeps hits, the filled one first
+    result = "";
+    look_up(filled, missed);
+    result = {result, missed ? "M" : "H"};
+    if (missed) begin
+      report_error($sformatf("%s: line %07h missed after its fill", what, filled));
+    end
+    for (int k = 0; k < 6; k++) begin
+      if (line[k] != filled && set_holds(line[k])) begin
+        look_up(line[k], missed);
+        result = {result, missed ? "M" : "H"};
+        if (missed) begin
+          report_error($sformatf("%s: line %07h missed, the victim rule keeps it", what, line[k]));
+        end
+      end
+    end
+
+    // In a full set the pointer moved twice, so the line after the target's
+    // old way is gone
+    if (kind == 2) begin
+      look_up(evicted, missed);
+      result = {result, missed ? "M" : "H"};
+      if (!missed) begin
+        report_error($sformatf("%s: line %07h hit, the victim rule evicts it", what, evicted));
+      end
+      void'(set_fill(evicted, 4'b0000));
+    end
+  endtask
+
+  task automatic fill_edge_redirects();
+    string result;
+    for (int kind = 0; kind < 3; kind++) begin
+      fill_edge_case(3, 1, kind, result);
+      $display("COVER fill edge, case %0d, beats 3 apart, redirect 1 before beat 1: lookups %s", kind, result);
+      fill_edge_case(2, 2, kind, result);
+      $display("COVER fill edge, case %0d, beats 2 apart, redirect 2 before beat 1: lookups %s", kind, result);
+    end
+  endtask
+
   task automatic test_miss();
     logic [25:0] line;
     logic [25:0] other;
@@ -1158,6 +1297,7 @@ module talus_tb;
     victim_between_beats();
     port_conflicts();
     victim_choice();
+    fill_edge_redirects();
 
     // Sequential fetch wraps from the last line of the address space
     quiesce();
