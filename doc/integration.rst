@@ -46,10 +46,10 @@ its best routed database, and the release says which checks are open.
 ========
 
 The tile provides ``clk`` at 850 MHz and ``hclk`` at 400 MHz, asynchronous to
-each other. Both are balanced inside the block, ``clk`` to a target of about
-300 ps of insertion at the slow corner, so the tile balances its own registers
-at the block's ports against that insertion. The port budgets count from the mean
-clock arrival at the block's registers. In scan shift both clocks run at
+each other. Both are balanced inside the block. Section 9.5 gives the insertion
+of ``clk`` at the block's registers in each corner, and the tile balances its
+own registers at the block's ports against it. The port budgets count from the
+mean clock arrival at the block's registers. In scan shift both clocks run at
 10 ns.
 
 4 Resets
@@ -127,11 +127,10 @@ cells' power on the workload.
 7 Floorplan and pins
 ====================
 
-The block is a rectangle of 210.4 um by 334.8 um (core 206.1 um by
-330.5 um), taller than wide. The outline follows the synthesized netlist
-until RTL freeze, which has not been reached, and is then kept by rev B. The
-pins are placed as given in the following table. The east edge carries no pin
-in rev A.
+The block is a rectangle of 210.816 um by 334.800 um around a core of 206.496
+um by 330.480 um, taller than wide. The outline was frozen at RTL freeze and is
+kept by rev B. The pins are placed as given in the following table. The east
+edge carries no pin in rev A.
 
 =========================================  ==================  ==================
 Pins                                       Rev A               Rev B
@@ -304,9 +303,13 @@ every erratum applies to rev A and rev B.
 ========================  ================================================  =========
 Erratum                   Effect                                            Revisions
 ========================  ================================================  =========
-``slow_core_invalidate``  INVALIDATE reads 0 before the requested walk has  A and B
-                          run, after a fabric reset with ``clk`` below
-                          about 267 MHz
+``slow_core_invalidate``  After a fabric reset, INVALIDATE can read 0      A and B
+                          before the requested walk has run (``clk``
+                          below about 267 MHz), and a start written
+                          just after a read of 0 can be ignored (seen
+                          from about 385 MHz down). The wait of section
+                          10.1 applies after every fabric reset at every
+                          clock ratio.
 ========================  ================================================  =========
 
 10.1 slow_core_invalidate

@@ -104,15 +104,18 @@ of set mask bits plus one.
 A header whose two masks are both zero is padding. The compiler pads so that
 every branch target starts a line, and padding only fills the end of a line, so
 every word from the first padding header to the end of its line must have bits
-[15:0] at zero. When a bundle ends at or beyond the first padding word of its
-last line, the next bundle is taken from word 0 of the following line in the
-same cycle. A bundle of 17 words that starts at word 15 ends at word 31, so
-every bundle lies within two consecutive lines.
+[15:0] at zero. The padding of a line starts one past its last word whose bits
+[15:0] are not zero. When the word after a bundle lies in the padding of the
+bundle's last line, the next bundle is taken from word 0 of the following line,
+in the same cycle. A bundle of 17 words that starts at word 15 ends at word 31,
+so every bundle lies within two consecutive lines.
 
-The word at a redirect target is taken as a header whatever it holds. If it is
-padding, which the format does not allow, one bundle with no valid slots and a
-length of one word is delivered, and fetch then continues at word 0 of the next
-line.
+The word at a redirect target is taken as a header whatever it holds. If its
+masks are both zero, which the format does not allow, one bundle with no valid
+slots and a length of one word is delivered. Fetch then continues at word 0 of
+the next line when the word lies in the line's padding, and at the next word
+otherwise. A zero-mask header that fetch meets after a redirect into a bundle
+is delivered in the same way.
 
 3.2 Lines and refill beats
 --------------------------
@@ -218,13 +221,13 @@ With the enable set, the victim's tag is written invalid at acceptance, each
 beat is written to the victim way as it arrives, and the new tag is written
 after the second beat. With the enable clear, no tag or data SRAM is written.
 In both cases the line is collected in a fill buffer, which can match a lookup
-only once both beats have arrived. The victim is the first way of the set
-whose entry is invalid with correct parity, else the first way with a parity
-error, else the way given by the round-robin pointer of the bank. The victim is
-chosen from the entries of the set as they stand when the request is accepted.
-The pointer advances only when it chose a victim that is allocated. Both
-pointers are 0 after a core reset and keep their values through an invalidate
-walk.
+only once both beats have arrived. It matches until the next request is offered
+or a walk starts. The victim is the first way of the set whose entry is invalid
+with correct parity, else the first way with a parity error, else the way given
+by the round-robin pointer of the bank. The victim is chosen from the entries
+of the set as they stand when the request is accepted. The pointer advances
+only when it chose a victim that is allocated. Both pointers are 0 after a core
+reset and keep their values through an invalidate walk.
 
 7 Registers
 ===========
@@ -240,7 +243,9 @@ wait states and an OKAY response, and write data is taken at the edge that ends
 the data phase. Any other offset or size receives the two-cycle ERROR response
 (``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high) and changes no
 register. IDLE and BUSY transfers receive OKAY with zero wait states.
-``ahb_hrdata`` is zero outside a read data phase.
+Outside its own data phases the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` OKAY. ``ahb_hrdata`` is zero outside the data phase of a legal
+read.
 
 7.2 Register map
 ----------------
@@ -272,10 +277,13 @@ hit again when it is set.
 
 A write with bit 0 set starts a walk that clears every tag in 64 ``clk``
 cycles. The walk waits for an outstanding fill, including a request not yet
-accepted, to complete. It then clears the fill buffer and stalls fetch until it
+accepted, to complete. A miss requested before the core takes the invalidate
+request is filled before the walk, and none is requested after it until the
+walk ends. The walk then clears the fill buffer and stalls fetch until it
 ends. The walk clears only the tags and the fill buffer. Lines already in the
-line queue, lines being read and bundles already in the fetch queue are still
-delivered until the next redirect, and every later line is looked up again.
+line queue, lines being read (at most 8 lines) and bundles already in the
+fetch queue are still delivered until the next redirect, and every later line
+is looked up again.
 
 Software that has changed code in memory writes INVALIDATE, waits for bit 0 to
 read 0 and then causes a redirect, after which only the new code is delivered.
@@ -284,11 +292,21 @@ can hold the old code of the queued lines, and every line that fetch reaches
 after them holds the new code. A line is always delivered whole from one
 version, and no old line follows a new one.
 
+With no fill outstanding and no walk running, the walk starts at the fifth
+``clk`` edge after the third ``hclk`` edge that follows the edge taking the
+write data, or at the sixth when the request's synchronizer resolves late.
+That is at most 3 ``hclk`` + 5 ``clk`` cycles after the write. With a fill
+outstanding, the walk starts at the second ``clk`` edge after the edge that
+takes the fill's second beat.
+
 Bit 0 reads 1 from the data phase after the starting write until the walk has
-ended and the crossing has returned to idle, a few cycles of both clocks after
-the walk. A write of bit 0 = 0 has no effect. A write of bit 0 = 1 while bit 0
-reads 1 is ignored and starts no further walk, so software waits for bit 0 to
-read 0 before it starts another walk.
+ended and the crossing has returned to idle. It reads 0 in every data phase
+that starts 4 ``clk`` + 5 ``hclk`` cycles or more after the ``clk`` edge at
+which the walk ends. Counted in edges from that ``clk`` edge, the change takes
+4 ``clk`` and 5 ``hclk`` edges, and up to 5 and 7 when the synchronizers
+resolve late. A write of bit 0 = 0 has no effect. A write of bit 0 = 1 while
+bit 0 reads 1 is ignored and starts no further walk, so software waits for
+bit 0 to read 0 before it starts another walk.
 
 7.5 PARITY_ERRORS
 -----------------
@@ -340,7 +358,7 @@ correct and the testbench accepts both.
    * - Redirect between acceptance and beat 1
      - The fill completes and is allocated as above. Misses of the new stream
        are requested only after beat 1 has been taken.
-   * - Redirect to the line being filled
+   * - Redirect to the line being requested or filled
      - The lookup misses while the fill is incomplete, waits for it and is
        repeated. It then hits the fill buffer and the line is not requested
        again.
@@ -351,7 +369,8 @@ correct and the testbench accepts both.
    * - Redirect at the edge that accepts a miss or a beat, or at the edge a
        bundle transfers
      - The miss or beat transfers and belongs to the fill. The bundle
-       transferred at E0 belongs to the old stream.
+       transferred at E0 belongs to the old stream. A request that rises at
+       E0 can be for the old stream, and completes like any offered request.
    * - Lookup of another line of the victim's set during a fill
      - Hits in the other ways as usual. A lookup that needs an SRAM in the
        cycle a beat or tag is written waits one cycle.
@@ -435,7 +454,9 @@ at e3.
   reset, as the Talus-IC integration notes require of the tile.
 * The register file keeps CTRL. If a walk had been requested and was running,
   INVALIDATE keeps reading 1 while the core is in reset and until a complete
-  walk after the reset has ended. PARITY_ERRORS returns the last snapshot,
+  walk after the reset has ended. If it had ended and bit 0 still read 1, bit
+  0 reads 0 once the crossing is idle, or 1 until a complete walk after the
+  reset has ended. The order is free. PARITY_ERRORS returns the last snapshot,
   with zero wait states, while the core is in reset and until the first
   snapshot after the reset arrives, no later than 40 ``hclk`` cycles after the
   core has left reset. That snapshot holds only errors counted after the
