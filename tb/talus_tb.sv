@@ -732,6 +732,18 @@ module talus_tb;
     end
   endtask
 
+  // Redirect to a line sampled at the planned edge, up to its first bundle
+  task automatic planned_redirect(input logic [25:0] target, input longint redirect_edge, input string what);
+    ready_percent = 100;
+    cycles(3);
+    redirect(line_address(target));
+    wait_bundles(1, 200, what);
+    if (u_checker.stream_start_edge != redirect_edge) begin
+      report_error($sformatf("%s: redirect sampled at edge %0d, planned %0d", what, u_checker.stream_start_edge,
+                             redirect_edge));
+    end
+  endtask
+
   task automatic port_conflict(input int kind, input int offset, output int latency);
     logic [25:0] target;
     logic [25:0] incoming;
@@ -772,14 +784,7 @@ module talus_tb;
       BEAT_LOW:   u_l2.first_at  = redirect_edge + offset;
       default:    u_l2.second_at = redirect_edge + offset;
     endcase
-    ready_percent = 100;
-    cycles(3);
-    redirect(line_address(target));
-    wait_bundles(1, 200, what);
-    if (u_checker.stream_start_edge != redirect_edge) begin
-      report_error($sformatf("%s: redirect sampled at edge %0d, planned %0d", what, u_checker.stream_start_edge,
-                             redirect_edge));
-    end
+    planned_redirect(target, redirect_edge, what);
     latency = int'(u_checker.stream_first_edge - u_checker.stream_start_edge);
     if (latency < 6 || latency > ((kind == BEAT_HIGH) ? 8 : 7)) begin
       report_error($sformatf("%s: first bundle %0d edges after the redirect", what, latency));
@@ -920,6 +925,20 @@ module talus_tb;
     end
   endtask
 
+  // Four lines fill the set in way order, and the fill of the fifth, held
+  // between its beats, shows the pointer's way
+  task automatic find_pointer(input logic [25:0] line [6]);
+    int victim;
+    for (int k = 0; k < 4; k++) begin
+      allocate_line(line[k]);
+      void'(set_fill(line[k], 4'b0000));
+    end
+    find_victim(line[4], victim);
+    if (victim >= 0) begin
+      bank_pointer = victim;
+    end
+  endtask
+
   // Lookup of one line with L2 holding the request that follows it, which
   // is for the line itself on a miss and for a later line on a hit. Each
   // line is looked up at most once between walks, because its hit leaves
@@ -1010,7 +1029,6 @@ module talus_tb;
   task automatic victim_choice();
     logic [25:0] line [6];
     logic [6:0]  index;
-    int          victim;
     int          pointer;
     string       pointer_pattern;
     string       parity_pattern;
@@ -1025,18 +1043,9 @@ module talus_tb;
     fast_l2();
     ready_percent = 0;
 
-    // Four lines take the ways in order
+    // Four lines take the ways in order, the fifth the pointer's choice
     empty_cache("victim choice");
-    for (int k = 0; k < 4; k++) begin
-      allocate_line(line[k]);
-      void'(set_fill(line[k], 4'b0000));
-    end
-
-    // Fifth line: the pointer's choice
-    find_victim(line[4], victim);
-    if (victim >= 0) begin
-      bank_pointer = victim;
-    end
+    find_pointer(line);
     pointer = bank_pointer;
     void'(set_fill(line[4], 4'b0000));
 
@@ -1101,14 +1110,7 @@ module talus_tb;
     u_l2.first_at   = redirect_edge + lead - gap;
     u_l2.second_at  = redirect_edge + lead;
     u_l2.hold_first = 1'b0;
-    ready_percent   = 100;
-    cycles(3);
-    redirect(line_address(target));
-    wait_bundles(1, 200, what);
-    if (u_checker.stream_start_edge != redirect_edge) begin
-      report_error($sformatf("%s: redirect sampled at edge %0d, planned %0d", what, u_checker.stream_start_edge,
-                             redirect_edge));
-    end
+    planned_redirect(target, redirect_edge, what);
 
     // Time for a second request to show, then park
     cycles(40);
@@ -1126,7 +1128,6 @@ module talus_tb;
     logic [6:0]  index;
     int          filled_requests;
     int          target_requests;
-    int          victim;
     bit          missed;
     string       what;
     string       kind_name [3];
@@ -1151,14 +1152,7 @@ module talus_tb;
       filled = line[2];
       target = (kind == 0) ? filled : line[3];
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        allocate_line(line[k]);
-        void'(set_fill(line[k], 4'b0000));
-      end
-      find_victim(line[4], victim);
-      if (victim >= 0) begin
-        bank_pointer = victim;
-      end
+      find_pointer(line);
       void'(set_fill(line[4], 4'b0000));
       filled  = line[5];
       target  = set_line[bank_pointer];
