@@ -40,7 +40,10 @@ Pin order         pin order files of the revision, kept in ``flow/pins``
 
 The block is delivered together with its sign-off result at the limits of its
 own revision. A revision that has not reached SIGNOFF PASS is delivered from
-its best routed database, and the release says which checks are open.
+its best routed database, and the release says which checks are open. The
+views in the repository (``views/reva``, ``views/revb``) were built from the
+RTL before the miss control replayed stale lookups (interface specification,
+section 6.3), and no layout of the present RTL has been signed off yet.
 
 3 Clocks
 ========
@@ -296,7 +299,7 @@ Either copy must be placed with its pins on the top's routing tracks.
 10 Errata
 =========
 
-The known faults of the frozen RTL that the tile's software must work around
+The known faults of the RTL that the tile's software must work around
 are listed in the following table. Both revisions carry the same logic, so
 every erratum applies to rev A and rev B.
 

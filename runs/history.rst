@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------
-.. history.rst   Run history of both revisions, runs 15 to 24
+.. history.rst   Run history of both revisions, runs 15 to 25
 .. ----------------------------------------------------------------------
 
 ==============================
-Run history: runs 15 to 24
+Run history: runs 15 to 25
 ==============================
 
 Rev A reached SIGNOFF PASS in run 17 on commit ``d9b0998``, and rev B in
@@ -13,7 +13,8 @@ gave the same verdicts. Runs 21 to 24 tried the route of the touched nets
 in the ECO stage in place of the route of every signal wire; run 24 routed
 it to 0 router markers and built rev A on it, but that rev A failed the
 sign-off's routing and drc checks, so the flow keeps the route of every
-signal wire.
+signal wire. Run 25 built rev A on the RTL that replays stale lookups to
+global routing, where setup missed by 52.3 ps after the repair (section 9).
 Each run's record holds the tool's own lines and the reports, and the run
 table is runs/runs.rst.
 
@@ -53,6 +54,9 @@ Run    Commit    What ran                              Record
                  as special nets; rev A's ECO rounds,  nets (runs/run24.rst)
                  final stage, views and sign-off on
                  it (SIGNOFF FAIL); taken back
+25     f540cc3   rev A on the RTL that replays stale   Run record: run 25, rev A (runs/run25.rst)
+                 lookups, new machine, to global
+                 routing; trials A to D in copies
 =====  ========  ====================================  ============================================
 
 2 Rev A
@@ -342,7 +346,7 @@ cuts an invalidate walk lets the old walk's acknowledge end the next
 request, so INVALIDATE reads 0 while the further walk is still pending
 (Talus-IC interface specification, sections 7.4 and 10.2). It is seen at 5,
 8, 10 and 12 ns (``+test=fabric_reset +seed=7 +slow_core_ns=10``) and
-passes from 2.6 to 4.5 ns. The frozen RTL is unchanged, and the bench's
+passes from 2.6 to 4.5 ns. The RTL is not changed for it, and the bench's
 default slow phase runs at 3.2 ns. The pending row is
 ``slow_core_invalidate``. Its workaround, a wait of
 ceil(4 Tclk / Thclk) + 3 ``hclk`` cycles after a fabric reset, is given as
@@ -370,3 +374,21 @@ signed-off flow on main. The route of run 23 on branch
 ``eco-touched-route`` has one parse and no ``flow/eco_probe.tcl``.
 ``eco/revb_final.tcl`` repeats the same 7-line shape for its hold and slew
 swaps.
+
+9 Rev A on the RTL that replays stale lookups, run 25
+=====================================================
+
+The miss control now registers its idle state with each lookup, so that a
+lookup made at the edge that takes a fill's second beat is replayed instead
+of requested. Synthesis of this RTL gave 51,550 cells against run 17's
+51,194, and the placement that followed missed setup on the paths from
+``bundle_ready``: -25.5 ps at placement and -52.3 ps after the repair at
+global routing, against +10.2 and +5.6 ps in run 16 (run 25, section 2).
+ABC had merged ``bundle_ready`` seven gates deep into the window logic, which
+the placer put about 130 um east of the port, and the clock gates behind
+those enables are clocked 120 to 190 ps ahead of the registers once the tree
+is built (run 25, section 3). Keeping the hold as a net of its own and
+modelling the gates' early clock at placement brought global routing to
+-39.4 ps at best (run 25, section 4), so the flow is unchanged and the
+closure of this netlist is open.
+

@@ -124,4 +124,15 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        routing and drc, markers
                                                                                        against held wires; main
                                                                                        back to the full reroute)
+25   f540cc3     placement    -25.5    -55      \-        0         \-     \-          run25.rst (RTL replays stale
+                                                                                       lookups; new machine)
+25   f540cc3     clock tree   -44.3    -703     +4.9      \-        \-     \-          run25.rst
+25   f540cc3     global       -52.3    -1,047   +4.9      0         \-     \-          run25.rst (after repair;
+                 route                                                                 -154.8 before; every miss
+                                                                                       from bundle_ready)
+25A  (copy)      global       -69.4    -873     +4.8      0         \-     \-          run25.rst, section 4 (hold
+                 route                                                                 kept in synthesis)
+25D  (copy)      global       -39.4    -945     \-        0         \-     \-          run25.rst, section 4 (hold
+                 route                                                                 kept, gate insertion at
+                                                                                       placement)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

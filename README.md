@@ -21,7 +21,9 @@ routed picture of run 17 is runs/layout.png.*
 ## Targets
 
 The following table gives each target of the specification and the figures
-measured in both revisions, each with the run and commit that gave it. Run 17
+measured in both revisions, each with the run and commit that gave it. Every
+figure is of the RTL before the replay of stale lookups (see Status), which
+no layout carries yet. Run 17
 is the signed-off run of rev A (runs/run17.rst), and run 17B is the rev B I/O
 ECO on its final database (runs/revb17.rst). Their figures come from their
 sign-off runs, final stages or own checks. The figures of run 15 come from its
@@ -56,9 +58,23 @@ estimate (Talus-IC architecture plan, section 5).
 
 ## Status
 
-Both revisions have SIGNOFF PASS. The following table gives the verdict of
-`signoff run` for each revision and the results of the own checks that run
-after it.
+The RTL on main replays a lookup that was made while a fill was still being
+written, instead of requesting its miss (interface specification, sections
+6.3 and 9; `test=miss` checks it). Neither revision has been laid out or
+signed off on this RTL. Run 25 (runs/run25.rst, commit f540cc3) built rev A
+on it from an empty build folder to global routing, where setup stood at
+-52.3 ps after the repair (run 16: +5.6 ps), every miss on a path from
+`bundle_ready` to the realigner's clock gate enables, the line queue's free
+count or the boundary's position. Four trials at global routing (run 25,
+section 4) gave -69.4 ps at best with the hold kept as a net of its own, and
+-39.4 ps with the clock gates' early insertion modelled at placement as
+well, so the flow on main is unchanged and the closure of this netlist is
+open. Detailed routing and the ECO stages of run 25 are recorded in its
+section 5 as far as they ran.
+
+Both revisions have SIGNOFF PASS on the RTL before the change. The following
+table gives the verdict of `signoff run` for each revision and the results of
+the own checks that run after it.
 
 | Revision | Verdict | Run, commit | Own checks |
 |---|---|---|---|
@@ -89,9 +105,9 @@ The open rows of signoff/pending are listed below.
 | `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in nine tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
 | `slow_core_invalidate` | after a fabric reset, INVALIDATE reads 0 while a further walk is pending with the core clock slower than about 267 MHz, and a start written just after a read of 0 can be ignored, seen from about 385 MHz down; the wait of the integration notes, section 10.1, applies after every fabric reset at every clock ratio | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the RTL is not changed for it |
 
-Release 1.0 is not marked. The rows above stand, the ECO stages still route
-every signal wire again, and no `make signoff` has run in one piece from a
-clean clone.
+Release 1.0 is not marked. The present RTL has no layout, the rows above
+stand, the ECO stages still route every signal wire again, and no `make
+signoff` has run in one piece from a clean clone.
 
 Since run 17 the flow's stages on main are unchanged but for the threshold
 swaps of ECO round 3, which now name their endpoints before the first swap
@@ -108,7 +124,7 @@ workaround are in the integration notes, section 10.1. `make signoff` prints
 a table of the time of each stage (build/stage_times.txt) ahead of its
 verdicts.
 
-The history of runs 15 to 24 is in [runs/history.rst](runs/history.rst) and
+The history of runs 15 to 25 is in [runs/history.rst](runs/history.rst) and
 the run table in [runs/runs.rst](runs/runs.rst).
 
 ## Build
