@@ -6,6 +6,23 @@ source flow/common.tcl
 
 load_design $build_dir/4_scan.odb flow/talus_func.sdc
 
+# Clock gates ahead of early tree
+# The tree clocks each clock gate 120 to 190 ps ahead of the mean arrival at
+# the registers, and the enables from bundle_ready lose that much after the
+# tree. Clocks are ideal here, so the gates' clock pins are given that
+# insertion for placement and its repair.
+set gate_clock_pins {}
+set gated_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_clock_pins [get_pins [$inst getName]/CLK]
+        lappend gated_clock_pins [get_pins [$inst getName]/GCLK]
+    }
+}
+set_clock_latency -150 $gate_clock_pins
+set_clock_latency 0 $gated_clock_pins
+puts "clock gates given early insertion: [llength $gate_clock_pins]"
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------

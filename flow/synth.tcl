@@ -40,6 +40,11 @@ hierarchy -check -top $design_name
 # down the column and back up.
 setattr -set keep 1 $design_name/w:u_data_col*.chain
 
+# bundle_ready arrives 590 ps into the cycle, but ABC takes every input at
+# time zero and buries it deep in the realigner's clock gate enable. The
+# hold is kept as a net of its own, so the port meets one gate before it.
+setattr -set keep 1 $design_name/w:u_boundary.align_hold
+
 # ----------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------
