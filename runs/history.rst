@@ -14,7 +14,8 @@ in the ECO stage in place of the route of every signal wire; run 24 routed
 it to 0 router markers and built rev A on it, but that rev A failed the
 sign-off's routing and drc checks, so the flow keeps the route of every
 signal wire. Run 25 built rev A on the RTL that replays stale lookups to
-global routing, where setup missed by 52.3 ps after the repair (section 9).
+global routing, where setup missed by 52.3 ps after the repair, and a
+change to synthesis and placement brought that to -5.3 ps (section 9).
 Each run's record holds the tool's own lines and the reports, and the run
 table is runs/runs.rst.
 
@@ -387,8 +388,9 @@ global routing, against +10.2 and +5.6 ps in run 16 (run 25, section 2).
 ABC had merged ``bundle_ready`` seven gates deep into the window logic, which
 the placer put about 130 um east of the port, and the clock gates behind
 those enables are clocked 120 to 190 ps ahead of the registers once the tree
-is built (run 25, section 3). Keeping the hold as a net of its own and
-modelling the gates' early clock at placement brought global routing to
--39.4 ps at best (run 25, section 4), so the flow is unchanged and the
-closure of this netlist is open.
+is built (run 25, section 3). Keeping the hold as a net of its own in
+synthesis and giving the gates' clock pins their early insertion at
+placement brought global routing to -5.3 ps with hold at +5.0 ps (trial E,
+run 25, section 4). Both changes are in the flow from commit ``8da979f``,
+and run 26 carries trial E's database on from detailed routing.
 

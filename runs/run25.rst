@@ -103,9 +103,9 @@ change moved them by about 60 ps.
 4 Trials at global routing
 ==========================
 
-Four changes were tried from synthesis to global routing, each in a copy
-of the repository with a build folder of its own. None met setup after the
-repair at global routing, so the flow on main is unchanged.
+Five changes were tried from synthesis to global routing, each in a copy
+of the repository with a build folder of its own. Trial E came within
+5.3 ps, and its two changes went into the flow (commit ``8da979f``).
 
 =====  ================================================  =========  ========  ==========  ==========
 Trial  Change                                            Placement  Tree      GR before   GR after
@@ -117,6 +117,8 @@ B      A, and the window's presence and the release      -33.6      \-        \-
 C      clock gate pins given -150 ps of insertion at     -92.9      \-        \-          \-
        placement, no net kept
 D      A and C                                           +11.4      -86.4     -194.7      -39.4
+E      A and C, with the gated registers' clock pins     +10.0      -60.9     -170.3      -5.3
+       kept at 0 ps
 =====  ================================================  =========  ========  ==========  ==========
 
 B and C were stopped after placement, where the free count (B, -33.6 ps)
@@ -125,14 +127,32 @@ OR3 beside the port, but the enable is still formed with the window logic
 in the east (165, 89 um) and then spread to the clock gate copies of the
 tree stage, so the path still runs east and back. In D the insertion given
 to the gate pins also reached the registers behind the gates, whose paths
-then looked 150 ps tighter at placement than they are. D's figures after
-the repair at global routing are from its repair log, 38 endpoints under
-0.
+then looked 150 ps tighter at placement than they are. E sets their
+clock pins back to 0 ps, so that only the gates are early, and the
+repair at global routing then ended at -5.3 ps (TNS -15.2 ps) with hold at
++5.0 ps and no overflow. D's figures after the repair at global routing are
+from its repair log, 38 endpoints under 0.
+
+The two changes of E, as committed:
+
+- synthesis keeps ``u_boundary.align_hold`` as a net
+  (``setattr -set keep 1``), so ABC maps the hold as one gate beside the
+  port;
+- placement gives the clock gates' CLK pins -150 ps of ideal insertion and
+  their GCLK pins 0 ps, for global placement and the repair after it. The
+  later stages read the SDC alone.
 
 5 Detailed routing and the ECO stages
 =====================================
 
-This section is written when the stages end.
+Run 25's detailed route was started again at 18:17 UTC from its own
+global-routing database and stopped at 19:17 UTC in its second pass, once
+trial E had come within 5.3 ps, so that the machine could route E. No ECO
+stage ran on run 25.
+
+Run 26 is trial E's database carried on by ``make gds views`` in the same
+copy, whose flow, RTL and scripts equal commit ``8da979f``; detailed routing
+started at 19:27 UTC. Its figures go into a record of its own.
 
 6 What was not run
 ==================

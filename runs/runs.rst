@@ -135,4 +135,8 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 25D  (copy)      global       -39.4    -945     \-        0         \-     \-          run25.rst, section 4 (hold
                  route                                                                 kept, gate insertion at
                                                                                        placement)
+25E  8da979f     global       -5.3     -15      +5.0      0         \-     \-          run25.rst, section 4 (hold
+                 route                                                                 kept, gate insertion at
+                                                                                       placement, gated registers
+                                                                                       at 0; carried on as run 26)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -65,12 +65,12 @@ signed off on this RTL. Run 25 (runs/run25.rst, commit f540cc3) built rev A
 on it from an empty build folder to global routing, where setup stood at
 -52.3 ps after the repair (run 16: +5.6 ps), every miss on a path from
 `bundle_ready` to the realigner's clock gate enables, the line queue's free
-count or the boundary's position. Four trials at global routing (run 25,
-section 4) gave -69.4 ps at best with the hold kept as a net of its own, and
--39.4 ps with the clock gates' early insertion modelled at placement as
-well, so the flow on main is unchanged and the closure of this netlist is
-open. Detailed routing and the ECO stages of run 25 are recorded in its
-section 5 as far as they ran.
+count or the boundary's position. Synthesis now keeps the fetch queue's hold
+as a net of its own, and placement gives the clock gates their early
+insertion from the tree (commit 8da979f). With both, setup at global routing
+came to -5.3 ps and hold to +5.0 ps (trial E, run 25, section 4). Run 26
+carries that database on from detailed routing; until its ECO stages and
+`signoff` have run, setup on the present RTL is not met.
 
 Both revisions have SIGNOFF PASS on the RTL before the change. The following
 table gives the verdict of `signoff run` for each revision and the results of
