@@ -187,7 +187,9 @@ beside the flow through placement (`make flow-ci`), then
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
 steps. On a clean clone of commit `947ea94`, with an empty HOME and the
 machine to itself, it printed "4 passed, 0 failed" after 11 min 55 s on this
-15-core machine. On `29c68cf`, beside the ECO route of run 23c, it took
+15-core machine. On `8da979f` (the present RTL and flow), with an empty HOME
+and beside run 26's detailed route at 12 threads, it printed "4 passed,
+0 failed" after 27 min 45 s. On `29c68cf`, beside the ECO route of run 23c, it took
 15 min 15 s.
 
 ## Tools
