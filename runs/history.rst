@@ -57,7 +57,9 @@ Run    Commit    What ran                              Record
                  it (SIGNOFF FAIL); taken back
 25     f540cc3   rev A on the RTL that replays stale   Run record: run 25, rev A (runs/run25.rst)
                  lookups, new machine, to global
-                 routing; trials A to D in copies
+                 routing; trials A to E in copies
+26     8da979f   trial E carried on through detailed   Run record: run 26, rev A (runs/run26.rst)
+                 routing into the ECO stage
 =====  ========  ====================================  ============================================
 
 2 Rev A
@@ -392,5 +394,8 @@ is built (run 25, section 3). Keeping the hold as a net of its own in
 synthesis and giving the gates' clock pins their early insertion at
 placement brought global routing to -5.3 ps with hold at +5.0 ps (trial E,
 run 25, section 4). Both changes are in the flow from commit ``8da979f``,
-and run 26 carries trial E's database on from detailed routing.
+and run 26 carried trial E's database on: 0 router markers, -21.4 ps of
+setup on the extracted routed database and +1.1 ps after the ECO stage's
+threshold swaps (runs/run26.rst), with the ECO route and later stages not
+yet run.
 

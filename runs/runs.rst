@@ -139,4 +139,9 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  route                                                                 kept, gate insertion at
                                                                                        placement, gated registers
                                                                                        at 0; carried on as run 26)
+26   8da979f     detailed     \-       \-       \-        \-        0      \-          run26.rst (trial E's
+                 route                                                                 database; 1 h 58 min)
+26   8da979f     ECO,         -21.4    -104     -4.5      \-        \-     \-          run26.rst (+1.1 after 50
+                 extracted                                                             SLVT swaps; ECO route
+                                                                                       not finished)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

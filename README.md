@@ -69,8 +69,12 @@ count or the boundary's position. Synthesis now keeps the fetch queue's hold
 as a net of its own, and placement gives the clock gates their early
 insertion from the tree (commit 8da979f). With both, setup at global routing
 came to -5.3 ps and hold to +5.0 ps (trial E, run 25, section 4). Run 26
-carries that database on from detailed routing; until its ECO stages and
-`signoff` have run, setup on the present RTL is not met.
+(runs/run26.rst) carried that database on: detailed routing ended with 0
+router markers, the extracted routed database read -21.4 ps of setup and
+-4.5 ps of hold, and the ECO stage's 50 threshold swaps brought setup to
++1.1 ps before its hold buffers and reroute, which had not ended when the
+record was written. Until the ECO stages and `signoff` have run, setup and
+hold on the present RTL are not met.
 
 Both revisions have SIGNOFF PASS on the RTL before the change. The following
 table gives the verdict of `signoff run` for each revision and the results of
@@ -124,7 +128,7 @@ workaround are in the integration notes, section 10.1. `make signoff` prints
 a table of the time of each stage (build/stage_times.txt) ahead of its
 verdicts.
 
-The history of runs 15 to 25 is in [runs/history.rst](runs/history.rst) and
+The history of runs 15 to 26 is in [runs/history.rst](runs/history.rst) and
 the run table in [runs/runs.rst](runs/runs.rst).
 
 ## Build
