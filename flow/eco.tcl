@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/eco_route.tcl
+source flow/routed.tcl
 
 set ::clock_tree_built 1
 
@@ -25,10 +26,7 @@ exec openroad -exit -no_init -no_splash << "
     write_spef $before_spef
 " >@ stdout 2>@ stderr
 
-load_design $build_dir/8_route.odb flow/talus_func.sdc
-foreach corner {slow fast} {
-    read_spef -corner $corner $before_spef
-}
+load_routed $build_dir/8_route.odb flow/talus_func.sdc $before_spef
 
 set block [ord::get_db_block]
 

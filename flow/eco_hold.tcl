@@ -17,6 +17,7 @@
 
 source flow/common.tcl
 source flow/eco_swap.tcl
+source flow/routed.tcl
 
 set ::clock_tree_built 1
 
@@ -29,10 +30,7 @@ set output $build_dir/9_eco_hold.odb
 set hold_margin 2.0
 set setup_guard 10.0
 
-load_design $input flow/talus_func.sdc
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+load_routed $input flow/talus_func.sdc $spef
 
 set report [open $reports_dir/9_eco_hold_summary.txt w]
 proc summary {report title} {

@@ -36,6 +36,7 @@
 source flow/common.tcl
 source flow/eco_route.tcl
 source flow/eco_split.tcl
+source flow/routed.tcl
 
 set scope [expr {[info exists ::env(ECO_SLEW_SCOPE)] ? $::env(ECO_SLEW_SCOPE) : "all"}]
 if {$scope eq "touched"} {
@@ -81,10 +82,7 @@ proc summary {report title} {
 }
 
 extract $input $before_spef
-load_design $input flow/talus_func.sdc
-foreach corner {slow fast} {
-    read_spef -corner $corner $before_spef
-}
+load_routed $input flow/talus_func.sdc $before_spef
 summary $report "ECO database, extracted"
 
 if {[electrical_violations] == 0} {

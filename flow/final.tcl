@@ -35,33 +35,12 @@ save_image -area [ord::get_die_area] -width 640 \
 # ----------------------------------------------------------------------
 
 # Extraction comes after every view above, because it drops the router's
-# patches. The SPEF is read once for each corner.
+# patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
-}
 
-set report $reports_dir/9_final_timing.txt
-report_worst_slack -max -digits 1  > $report
-report_worst_slack -min -digits 1 >> $report
-report_tns -max -digits 1         >> $report
-report_tns -min -digits 1         >> $report
-report_clock_latency -digits 1    >> $report
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end >> $report
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end >> $report
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-set summary [open $reports_dir/9_final_summary.txt w]
-puts $summary [format "%-32s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "%-32s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $summary [format "%-32s %10.1f ps" "total negative setup slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "%-32s %10.1f ps" "total negative hold slack" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-set file [open $reports_dir/8_route_summary.txt]
-puts -nonewline $summary [read $file]
-close $file
-close $summary
-puts [exec cat $reports_dir/9_final_summary.txt]
+# The timing report reads the final database and this extraction in a
+# session of its own (flow/final_timing.tcl), so that the SDC picks its
+# port-budget reference with the extracted wires loaded (flow/routed.tcl).
+exec openroad -exit -no_init -no_splash flow/final_timing.tcl >@ stdout 2>@ stderr
