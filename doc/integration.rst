@@ -41,9 +41,10 @@ Pin order         pin order files of the revision, kept in ``flow/pins``
 The block is delivered together with its sign-off result at the limits of its
 own revision. A revision that has not reached SIGNOFF PASS is delivered from
 its best routed database, and the release says which checks are open. The
-views in the repository (``views/reva``, ``views/revb``) were built from the
+rev A views in the repository (``views/reva``) are those of run 26, built
+from the present RTL. The rev B views (``views/revb``) were built from the
 RTL before the miss control replayed stale lookups (interface specification,
-section 6.3), and no layout of the present RTL has been signed off yet.
+section 6.3), and rev B has not been laid out on the present RTL.
 
 3 Clocks
 ========
@@ -264,24 +265,25 @@ rev B, which keeps the grid (145.0 and 145.6 mW).
 --------------------------------------
 
 The Liberty models carry the clock tree of the block in the arcs from
-``clk`` and ``hclk``. The rev B ECO keeps the tree's cells, and routes its
-wires again, so the two revisions' latencies differ by a few tenths of a
-picosecond. The following table gives the insertion of ``clk`` in the
-models of run 17 (rev A after ECO round 3, and the rev B ECO on it), as the
-mean arrival at the registers that the views stage reports in each corner's
-session. The shortest and longest paths of run 15's table are not repeated
-here, since the views stage of run 17 reports the mean alone.
+``clk`` and ``hclk``. The rev B ECO keeps the tree's cells and routes its
+wires again, so a rev B model differs from the rev A model that it was built
+on by a few tenths of a picosecond. The following table gives the insertion
+of ``clk`` as the mean arrival at the registers that the views stage reports
+in each corner's session: rev A from run 26 (after ECO round 3, present
+RTL), rev B from the rev B ECO of run 17, which is built on the RTL before
+the miss control replayed stale lookups and on run 17's rev A, whose
+figures were 392.9, 306.1 and 256.9 ps.
 
 ======  ======================  ======================
 Corner  Rev A mean arrival      Rev B mean arrival
 ======  ======================  ======================
-SS      392.9 ps                393.1 ps
-TT      306.1 ps                306.3 ps
-FF      256.9 ps                257.1 ps
+SS      378.3 ps                393.1 ps
+TT      297.3 ps                306.3 ps
+FF      252.3 ps                257.1 ps
 ======  ======================  ======================
 
-The mean arrival of ``hclk`` is 47.9 ps (SS), 37.7 ps (TT) and 32.2 ps (FF)
-in both revisions.
+The mean arrival of ``hclk`` is 47.3 ps (SS), 37.0 ps (TT) and 31.5 ps (FF)
+in rev A, and 47.9, 37.7 and 32.2 ps in rev B.
 The figures leave out the driver of the clock port, which the tile's own
 tree supplies.
 

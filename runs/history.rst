@@ -394,8 +394,16 @@ is built (run 25, section 3). Keeping the hold as a net of its own in
 synthesis and giving the gates' clock pins their early insertion at
 placement brought global routing to -5.3 ps with hold at +5.0 ps (trial E,
 run 25, section 4). Both changes are in the flow from commit ``8da979f``,
-and run 26 carried trial E's database on: 0 router markers, -21.4 ps of
-setup on the extracted routed database and +1.1 ps after the ECO stage's
-threshold swaps (runs/run26.rst), with the ECO route and later stages not
-yet run.
+and run 26 carried trial E's database on (runs/run26.rst): 0 router
+markers, -21.4 ps of setup and -4.5 ps of hold on the extracted routed
+database, +0.8 and +1.9 ps after the ECO stage, and +5.5 and +3.3 ps after
+ECO round 2, whose one cut cleared the last slew misses. Against run 17 that
+is 0.1 ps less setup and 0.9 ps less hold at the final stage, with ECO round
+3 swapping nothing. The sign-off then failed slack (-10.0 ps at SS, ten
+paths from ``bundle_ready``) and the clocks check's port skew (64.0 ps
+against 58.8 ps, two registers). The flow had read the SDC ahead of the
+SPEF, so the port budgets' reference register was picked on wire estimates,
+11.8 ps early at SS, and every stage read that much slack too much on the
+input paths; the ECO stages now read the SPEF first (commit ``3b32859``,
+runs/run26.rst, section 6).
 

@@ -141,7 +141,16 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        at 0; carried on as run 26)
 26   8da979f     detailed     \-       \-       \-        \-        0      \-          run26.rst (trial E's
                  route                                                                 database; 1 h 58 min)
-26   8da979f     ECO,         -21.4    -104     -4.5      \-        \-     \-          run26.rst (+1.1 after 50
-                 extracted                                                             SLVT swaps; ECO route
-                                                                                       not finished)
+26   8da979f     ECO,         -21.4    -104     -4.5      \-        \-     \-          run26.rst (routed
+                 extracted                                                             database)
+26   8da979f     ECO          +0.8     0        +1.9      \-        0      \-          run26.rst (51 SLVT swaps,
+                                                                                       169 cells added,
+                                                                                       reroute; 6 slew misses)
+26   8da979f     ECO round    +5.5     0        +3.3      \-        0      \-          run26.rst (1 split, 40
+                 2                                                                     hold buffers, reroute)
+26   8da979f     ECO round    +5.5     0        +3.3      \-        0      \-          run26.rst (no swap)
+                 3 and final
+26   717bca9     sign-off     -10.0    -48      \-        \-        0      \-          run26.rst (SIGNOFF FAIL:
+                                                                                       slack and clocks' port
+                                                                                       skew; flow read +5.5)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

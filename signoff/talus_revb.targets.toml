@@ -17,10 +17,11 @@ modes    = ["func"]
 input_ns = [0.0, 0.640]
 
 # At most 4% of rev A's instances may be added or moved. Rev A's final
-# database holds 63,845 placed cells (figure placed_cells of sign-off run
-# D) and 24 macros, which are 63,869 instances without fill and taps, and
-# 4% of that is 2,554.
+# database of run 26 holds 64,381 placed cells without fill, decap and taps
+# (37 of them tie cells) and 24 macros, 64,405 instances, counted from the
+# instance list of the sign-off's placement survey of that database; 4% of
+# that is 2,576.
 [[goal]]
 figure = "eco_cells"
 value  = "cells_added + cells_moved"
-max    = 2554
+max    = 2576

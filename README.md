@@ -12,34 +12,34 @@ two copies.
 
 <img src="runs/floorplan.png" width="450" alt="Floorplan of the talus block">
 
-*Final database of run 17 (after ECO round 3), drawn by
+*Final database of run 26 (rev A after ECO round 3, present RTL), drawn by
 scripts/floorplan_picture.py: data columns c0 to c3 with their tag banks at
 the channel heads, cells coloured by unit (flow buffers grey), ports by pin
 group. A gate takes the unit of the net it drives or of its neighbours. The
-routed picture of run 17 is runs/layout.png.*
+routed picture of run 26 is runs/layout.png.*
 
 ## Targets
 
 The following table gives each target of the specification and the figures
-measured in both revisions, each with the run and commit that gave it. Every
-figure is of the RTL before the replay of stale lookups (see Status), which
-no layout carries yet. Run 17
-is the signed-off run of rev A (runs/run17.rst), and run 17B is the rev B I/O
-ECO on its final database (runs/revb17.rst). Their figures come from their
-sign-off runs, final stages or own checks. The figures of run 15 come from its
-sign-off run on commit 92d4d6f (database of commit 68c24a2). The SRAM macros
-have only a typical timing view, so every figure that depends on them is an
-estimate (Talus-IC architecture plan, section 5).
+measured in both revisions, each with the run and commit that gave it. Rev A
+is run 26 (runs/run26.rst), laid out on the present RTL, whose sign-off run
+on commit 717bca9 failed the slack and clocks checks (see Status). Rev B is
+run 17B, the rev B I/O ECO on run 17 (runs/revb17.rst), which is of the RTL
+before the replay of stale lookups and has no layout of the present RTL.
+A rev A figure that names run 17 or run 15 is of the RTL before the change
+and has not yet been read on run 26. Their figures come from their sign-off runs, final stages or own checks. The
+SRAM macros have only a typical timing view, so every figure that depends on
+them is an estimate (Talus-IC architecture plan, section 5).
 
 | Target | Limit | Rev A | Run | Rev B | Run |
 |---|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | setup +5.6 ps; the slack check passes in both modes at every corner | run 17, d9b0998 | setup +0.9 ps; the slack check passes | run 17B, c2f9a9e |
+| Core clock | 850 MHz (1.176 ns) | setup -10.0 ps at SS in `func`; the slack check fails (10 endpoints from `bundle_ready`, TNS -48.1 ps); the flow read +5.5 ps (see Status) | run 26, 717bca9 | setup +0.9 ps; the slack check passes | run 17B, c2f9a9e |
 | Hold | no violation | +4.2 ps at FF | run 17, d9b0998 | +3.8 ps at FF | run 17B, c2f9a9e |
-| Port budgets | rev A: signoff/talus.limits.toml; rev B: bundle 590 ps, redirect 640 ps, miss and refill 590 ps | met (slack check) | run 17, d9b0998 | met (slack check on the SDC, which holds the rev B budgets; `check_targets`) | run 17B, c2f9a9e |
+| Port budgets | rev A: signoff/talus.limits.toml; rev B: bundle 590 ps, redirect 640 ps, miss and refill 590 ps | missed on 10 paths from `bundle_ready`, by up to 10.0 ps (slack check) | run 26, 717bca9 | met (slack check on the SDC, which holds the rev B budgets; `check_targets`) | run 17B, c2f9a9e |
 | Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | run 17, d9b0998 | 1.000 (sign-off bench, same RTL) | run 17B, c2f9a9e |
 | Redirect to first bundle | at most 6 cycles | 6 | run 17, d9b0998 | 6 | run 17B, c2f9a9e |
 | Cells | about 49,000 (ceiling 98,000) | 51,194 after synthesis, 63,156 placed cells without fill and taps | run 17, d9b0998 | 63,494 placed cells | run 17B, c2f9a9e |
-| ECO cells | rev B: at most 2,554 added or moved (4% of rev A) | \- | | 338 added, 0 moved (sign-off goal) | run 17B, c2f9a9e |
+| ECO cells | rev B: at most 4% of rev A's instances added or moved (2,576 of run 26's 64,405; 2,554 of run 17's 63,869) | \- | | 338 added, 0 moved of 2,554 (sign-off goal) | run 17B, c2f9a9e |
 | Starting utilization | 48% | 47.9% | run 17, d9b0998 | 47.9% (`check_targets`) | run 17B, c2f9a9e |
 | Aspect | 1.6:1, taller than wide | 1.600 | run 17, d9b0998 | 1.600 | run 17B, c2f9a9e |
 | Outline | die area at most 70,582 um2 | 70,581 um2 | run 17, d9b0998 | 70,581 um2 (frozen) | run 17B, c2f9a9e |
@@ -48,10 +48,10 @@ estimate (Talus-IC architecture plan, section 5).
 | Coverage | 90% lines and branches | 440 of 440 lines, 223 of 223 branches | run 15, 92d4d6f | same RTL; the coverage check passes | run 17B, c2f9a9e |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | run 15, 92d4d6f | the mutants check passes (survivor 21 as in rev A) | run 17B, c2f9a9e |
 | Port-register spread | 30 ps of the mean | 39.3 ps slow, 34.1 ps fast (`check_clocks`, fails); the sign-off's clocks check passes | run 17, d9b0998 | 38.4 ps slow, 33.6 ps fast (`check_clocks`, fails); the sign-off's clocks check passes | run 17B, c2f9a9e |
-| Clock insertion | about 440 ps (plan, corrected) | 392.9 ps SS, 306.1 ps TT, 256.9 ps FF mean (views stage) | run 17, d9b0998 | 393.1, 306.3, 257.1 ps | run 17B, c2f9a9e |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss, every corner and mode | run 17, d9b0998 | no miss (after one threshold swap) | run 17B, c2f9a9e |
-| Global-route overflow | none | 0 (same database as run 17 up to the ECO stage) | run 16, cfdb4e1 | not reported: the ECO's incremental global route runs with congestion allowed and wrote no congestion report; its detailed route ended with 0 markers | run 17B, c2f9a9e |
-| Router markers | none | 0; the routing check passes | run 17, d9b0998 | 0; the routing check passes | run 17B, c2f9a9e |
+| Clock insertion | about 440 ps (plan, corrected) | 378.3 ps SS, 297.3 ps TT, 252.3 ps FF mean (views stage) | run 26, 717bca9 | 393.1, 306.3, 257.1 ps | run 17B, c2f9a9e |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss, every corner and mode (electrical check) | run 26, 717bca9 | no miss (after one threshold swap) | run 17B, c2f9a9e |
+| Global-route overflow | none | 0 (trial E of run 25, carried on as run 26) | run 26, 8da979f | not reported: the ECO's incremental global route runs with congestion allowed and wrote no congestion report; its detailed route ended with 0 markers | run 17B, c2f9a9e |
+| Router markers | none | 0; the routing check passes | run 26, 717bca9 | 0; the routing check passes | run 17B, c2f9a9e |
 | Static IR drop | 3% per rail | 1.54% (10.8 mV); the ir check passes | run 17, d9b0998 | 1.54% (10.8 mV); the ir check passes | run 17B, c2f9a9e |
 | DRC, LVS | no error | DRC passes (the kit's deck, 150 of 748 windows); the kit has no LVS deck, and the sign-off's metal trace passes | run 17, d9b0998 | the same checks pass | run 17B, c2f9a9e |
 | Power | no limit given; for IR drop 3.0 mW per 64x256 and 0.3 mW per 64x21 macro | 145.0 mW (sign-off figure, TT) | run 17, d9b0998 | 145.6 mW | run 17B, c2f9a9e |
@@ -60,35 +60,50 @@ estimate (Talus-IC architecture plan, section 5).
 
 The RTL on main replays a lookup that was made while a fill was still being
 written, instead of requesting its miss (interface specification, sections
-6.3 and 9; `test=miss` checks it). Neither revision has been laid out or
-signed off on this RTL. Run 25 (runs/run25.rst, commit f540cc3) built rev A
-on it from an empty build folder to global routing, where setup stood at
--52.3 ps after the repair (run 16: +5.6 ps), every miss on a path from
-`bundle_ready` to the realigner's clock gate enables, the line queue's free
-count or the boundary's position. Synthesis now keeps the fetch queue's hold
-as a net of its own, and placement gives the clock gates their early
-insertion from the tree (commit 8da979f). With both, setup at global routing
-came to -5.3 ps and hold to +5.0 ps (trial E, run 25, section 4). Run 26
-(runs/run26.rst) carried that database on: detailed routing ended with 0
-router markers, the extracted routed database read -21.4 ps of setup and
--4.5 ps of hold, and the ECO stage's 50 threshold swaps brought setup to
-+1.1 ps before its hold buffers and reroute, which had not ended when the
-record was written. Until the ECO stages and `signoff` have run, setup and
-hold on the present RTL are not met.
+6.3 and 9; `test=miss` checks it). Rev A is laid out on this RTL as run 26
+(runs/run26.rst): synthesis keeps the fetch queue's hold as a net of its
+own and placement gives the clock gates their early insertion from the tree
+(commit 8da979f), which took setup at global routing from run 25's -52.3 ps
+to -5.3 ps. The ECO stages ended at +5.5 ps of setup and +3.3 ps of hold by
+the flow's own timing, with no slew, capacitance or fanout miss and 0 router
+markers. Rev A of run 26 is not signed off: `signoff run` on it (commit
+717bca9) gave SIGNOFF FAIL on two checks.
 
-Both revisions have SIGNOFF PASS on the RTL before the change. The following
-table gives the verdict of `signoff run` for each revision and the results of
+- slack: setup -10.0 ps at SS in `func`, 10 of 23,637 endpoints, TNS
+  -48.1 ps, every one on a path from `bundle_ready` (to the line queue's
+  free count, the realigner's clock gates and position, the boundary's word
+  and one clock gate of the fetch queue). The flow had read the
+  functional SDC before the routed wires' SPEF, so the SDC picked the
+  register that sets the port budgets' reference on wire estimates, 11.8 ps
+  earlier at SS than the register picked on the extracted wires. The flow
+  on main now reads the SPEF first in the ECO stages and the final report
+  (commit 3b32859, `flow/routed.tcl`), which reads -6.3 ps on run 26's final
+  database (runs/run26.rst, section 6). The stages from the ECO stage on
+  have not been rerun with it.
+- clocks: port_skew in `func` at SS: two of 944 port registers are more
+  than 5% of the period (58.8 ps) from the mean clock arrival, the worst
+  `u_line_queue.g_entry[2].data[463]_reg` at 342.3 ps against a mean of
+  406.3 ps (64.0 ps). Run 17's tree passed this check. Nothing in the flow
+  repairs it yet.
+
+Rev B has not been laid out on this RTL: the rev B I/O ECO
+on run 26's final database and its sign-off have not run, so rev B's
+figures, views and sign-off below are of the RTL before the change.
+
+The following table gives the verdict of `signoff run` for each revision and the results of
 the own checks that run after it.
 
 | Revision | Verdict | Run, commit | Own checks |
 |---|---|---|---|
-| Rev A | SIGNOFF PASS talus, 29 passed | run 17, d9b0998 | `check_clocks` fails, `scan_shift`, `reset_xcheck` and `check_targets` pass |
-| Rev B | SIGNOFF PASS talus_revb, 30 passed | run 17B, c2f9a9e | `check_clocks` fails, `scan_shift`, `reset_xcheck`, `check_targets` and `check_frozen_macros` pass |
+| Rev A | SIGNOFF FAIL talus: slack and clocks failed (present RTL) | run 26, 717bca9 | not recorded: the own checks run after `signoff`, which had not ended when this was written |
+| Rev A | SIGNOFF PASS talus, 29 passed (RTL before the change) | run 17, d9b0998 | `check_clocks` fails, `scan_shift`, `reset_xcheck` and `check_targets` pass |
+| Rev B | SIGNOFF PASS talus_revb, 30 passed (RTL before the change) | run 17B, c2f9a9e | `check_clocks` fails, `scan_shift`, `reset_xcheck`, `check_targets` and `check_frozen_macros` pass |
 
-A clean clone with an empty build folder built both revisions again in runs 18
-to 20, with every database, netlist and committed view equal to those signed
-off (the GDS and SPEF files but for their dates), and `signoff` gave the same
-verdicts there (rev A on 1df805f, rev B on f1546b0).
+On the RTL before the change, a clean clone with an empty build folder built
+both revisions again in runs 18 to 20, with every database, netlist and
+committed view equal to those signed off (the GDS and SPEF files but for
+their dates), and `signoff` gave the same verdicts there (rev A on 1df805f,
+rev B on f1546b0). Run 26 has not been rebuilt in a clean clone.
 
 The design is not signed off by the project's own definition while
 `check_clocks` misses its 30 ps, because that definition asks the own checks
@@ -109,14 +124,16 @@ The open rows of signoff/pending are listed below.
 | `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in ten tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
 | `slow_core_invalidate` | after a fabric reset, INVALIDATE reads 0 while a further walk is pending with the core clock slower than about 267 MHz, and a start written just after a read of 0 can be ignored, seen from about 385 MHz down; the wait of the integration notes, section 10.1, applies after every fabric reset at every clock ratio | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the RTL is not changed for it |
 
-Release 1.0 is not marked. The present RTL has no layout, the rows above
-stand, the ECO stages still route every signal wire again, and no `make
+Release 1.0 is not marked. Rev B has no layout of the present RTL, the rows
+above stand, the ECO stages still route every signal wire again, and no `make
 signoff` has run in one piece from a clean clone.
 
-Since run 17 the flow's stages on main are unchanged but for the threshold
-swaps of ECO round 3, which now name their endpoints before the first swap
-(a crash of run 24's round 3 with two endpoints; with one endpoint, as in
-run 17, the swaps are the same, but that has not been rerun). Run 24
+Since run 17 the flow's stages on main have changed in three places:
+synthesis keeps `u_boundary.align_hold` as a net, placement gives the 15
+clock gates' clock pins -150 ps of ideal insertion with their gated clock
+pins at 0 (both from commit 8da979f, run 26), and the threshold swaps of
+ECO round 3 name their endpoints before the first swap (a crash of run 24's
+round 3 with two endpoints; run 26's round 3 found no endpoint). Run 24
 (runs/run24.rst) built the route of the touched nets to 0 router markers
 on a branch and rev A on it: setup +6.3 ps and hold +5.0 ps at sign-off,
 ECO stage 38 min and ECO round 2 11 min, against 1 h 26 min and 1 h 29 min,
@@ -159,7 +176,11 @@ that clone. In run 16 detailed routing took 1 h 19 min at 12 threads (peak
 35.1 GB) and the ECO stage, which routes the block again, 1 h 26 min (peak
 38.0 GB). ECO round 2 routes it once more (1 h 29 min in run 17, peak
 37.7 GB), and ECO round 3 and the final stage take 2 min each, so rev A
-takes about 4 h 50 min to GDS. The rev B ECO (`make revb`) takes 1 h 24 min
+takes about 4 h 50 min to GDS. Run 26 took longer: detailed routing 1 h 58 min
+(peak 35.6 GB), the ECO stage 1 h 57 min (peak 38.8 GB) and ECO round 2
+2 h 7 min (peak 38.2 GB), each of them for part of its time beside a CI run
+or other work, and ECO round 3, the final stage and the views 2, 3 and
+4 min. The rev B ECO (`make revb`) takes 1 h 24 min
 (1 h 17 min of it the detailed route, peak 36.4 GB), and its views 4 min.
 With the route of the touched nets of run 24 (branch `eco-touched-route`),
 the ECO stage took 38 min and ECO round 2 10 min 47 s, but rev A built on it
@@ -193,7 +214,9 @@ steps. On a clean clone of commit `947ea94`, with an empty HOME and the
 machine to itself, it printed "4 passed, 0 failed" after 11 min 55 s on this
 15-core machine. On `8da979f` (the present RTL and flow), with an empty HOME
 and beside run 26's detailed route at 12 threads, it printed "4 passed,
-0 failed" after 27 min 45 s. On `29c68cf`, beside the ECO route of run 23c, it took
+0 failed" after 27 min 45 s, on `9ba4495`, beside run 26's ECO round 2,
+after 26 min 12 s, and on `3b32859` (the flow change of `flow/routed.tcl`),
+beside run 26's sign-off, after 22 min 7 s. On `29c68cf`, beside the ECO route of run 23c, it took
 15 min 15 s.
 
 ## Tools
