@@ -138,8 +138,9 @@ a CI run of a clean clone shared the machine. Two checks failed:
 These passed: lock, rebuilt (4 of 4), size, structure, design, equiv,
 placement, lvs (7 of 7), grid, crossings, parasitics, electrical (13 of
 13), corners, power, rtl, macros, ir, exceptions, constrained, sdc,
-routing (6 of 6), bench (16 of 16) and coverage. Frozen and antenna were
-not applicable. Gatesim, mutants, drc, goals and record had not reported,
+routing (6 of 6), bench (16 of 16), coverage and gatesim (24 of 24).
+Frozen and antenna were not applicable. Mutants, drc, goals and record had
+not reported,
 and the own checks had not run, when this record was written.
 
 6 Why the flow read +5.5 ps where the sign-off read -10.0 ps
