@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/eco_route.tcl
+source flow/eco_ports.tcl
 source flow/routed.tcl
 
 set ::clock_tree_built 1
@@ -49,15 +50,20 @@ proc summary {report title} {
     puts $report [format "  %-30s %10.1f ps" "total negative setup slack" [ps [sta::total_negative_slack_cmd max]]]
     puts $report [format "  %-30s %10.1f ps" "total negative hold slack"  [ps [sta::total_negative_slack_cmd min]]]
     puts $report [format "  %-30s %10d"    "electrical violations" [electrical_violations]]
+    puts $report "  [eco_ports::summary_line]"
 }
 
 summary $report "routed database, extracted"
 set markers_before [eco_route::marker_count $reports_dir/8_route_drc.rpt]
 set markers_after  $markers_before
 
-# A database that meets timing and the electrical limits is copied as it is
+# Port registers beyond the balance limit (flow/eco_ports.tcl)
+set ports_worst [eco_ports::worst [eco_ports::offsets [eco_ports::registers]]]
+
+# A database that meets timing, the electrical limits and the port
+# register balance is copied as it is
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-    && [electrical_violations] == 0} {
+    && [electrical_violations] == 0 && $ports_worst <= $eco_ports::limit_ps} {
     file copy -force $build_dir/8_route.odb $build_dir/9_eco.odb
     file mtime $build_dir/9_eco.odb [clock seconds]
     puts $report "the routed database meets timing and is copied unchanged"
@@ -75,9 +81,9 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
 # swap to the SLVT flavour changes no wire. The swaps are made ahead of the
 # incremental route, which would otherwise route their nets again. Clock
 # cells, registers and macros stay.
-proc swap_candidates {} {
+proc swap_candidates {{margin 0}} {
     set names [dict create]
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
                           -group_path_count 2000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
@@ -95,11 +101,13 @@ proc swap_candidates {} {
     return $names
 }
 
-# Returns the number of cells swapped
-proc setup_swaps {label} {
+# Swaps until the worst setup slack reaches margin_ps. Returns the number
+# of cells swapped.
+proc setup_swaps {label {margin_ps 0}} {
+    set margin  [sta::time_ui_sta $margin_ps]
     set swapped 0
-    for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < 0} {incr round} {
-        set candidates [swap_candidates]
+    for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < $margin} {incr round} {
+        set candidates [swap_candidates $margin]
         if {![dict size $candidates]} break
         dict for {name cell} $candidates {
             replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
@@ -264,8 +272,13 @@ set added   0
 set removed 0
 set resized 0
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-    || [electrical_violations] > 0} {
+    || [electrical_violations] > 0 || $ports_worst > $eco_ports::limit_ps} {
     eco_begin
+
+    # The port registers are balanced first, so that the repair below
+    # times their paths on the clock arrivals that they will have
+    lassign [eco_ports::balance $report] port_buffers ports_moved
+    flush $report
 
     # The scan nets are constant in functional mode, so repair_design would
     # not see them, while sign-off checks their slew in every mode
@@ -320,6 +333,12 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
             }
         }
     }
+    # Clock nets of the port registers that the balance moved
+    foreach name $eco_ports::touched {
+        if {[$block findNet $name] ne "NULL"} {
+            dict set touched $name 1
+        }
+    }
     puts "ECO: $added cells added, $removed removed, $resized resized, [dict size $touched] nets touched"
 
     eco_legalize $changed
@@ -343,7 +362,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
 # no wire, take the last setup and hold misses.
 set routed_swapped 0
 set routed_hold    0
-if {$added || $removed || $resized} {
+if {$added || $removed || $resized || [llength $eco_ports::touched]} {
     write_db $build_dir/9_eco_routed.odb
     exec openroad -exit -no_init -no_splash << "
         read_db $build_dir/9_eco_routed.odb
@@ -355,7 +374,12 @@ if {$added || $removed || $resized} {
         read_spef -corner $corner $after_spef
     }
     summary $report "after the ECO route, extracted, before the swaps on the new wires"
-    set routed_swapped [setup_swaps "routed setup"]
+    # The 5 ps margin covers the port budgets' reference register, which
+    # the SDC picks at both corners at once here and at each corner alone
+    # in sign-off (flow/routed.tcl); ECO round 2 runs only on a slew,
+    # capacitance or port register miss, so this is the last setup repair
+    # when it does not
+    set routed_swapped [setup_swaps "routed setup" 5]
     set routed_hold    [hold_swaps "routed hold"]
     set routed_slew    [electrical_swaps "routed electrical"]
     incr swapped      [expr {$routed_swapped + $routed_slew}]

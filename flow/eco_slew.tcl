@@ -36,7 +36,14 @@
 source flow/common.tcl
 source flow/eco_route.tcl
 source flow/eco_split.tcl
+source flow/eco_ports.tcl
 source flow/routed.tcl
+
+# The ECO stage balanced the port registers to 50 ps of the mean (flow/
+# eco_ports.tcl) and its route laid every clock wire again. This round is
+# also run when that route has taken a port register beyond 55 ps, 3.8 ps
+# inside the 58.8 ps bar, and balances again to that limit.
+set eco_ports::limit_ps 55.0
 
 set scope [expr {[info exists ::env(ECO_SLEW_SCOPE)] ? $::env(ECO_SLEW_SCOPE) : "all"}]
 if {$scope eq "touched"} {
@@ -78,6 +85,7 @@ proc summary {report title} {
     puts $report [format "  %-30s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $report [format "  %-30s %10.1f ps" "worst hold slack"  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     puts $report [format "  %-30s %10d" "slew and capacitance misses" [electrical_violations]]
+    puts $report "  [eco_ports::summary_line]"
     flush $report
 }
 
@@ -85,10 +93,12 @@ extract $input $before_spef
 load_routed $input flow/talus_func.sdc $before_spef
 summary $report "ECO database, extracted"
 
-if {[electrical_violations] == 0} {
+set ports_worst [eco_ports::worst [eco_ports::offsets [eco_ports::registers]]]
+if {[electrical_violations] == 0 && $ports_worst <= $eco_ports::limit_ps} {
     file copy -force $input $output
     file mtime $output [clock seconds]
-    puts $report "no slew or capacitance miss: the ECO database is copied unchanged"
+    puts $report "no slew or capacitance miss and no port register beyond $eco_ports::limit_ps ps:\
+                  the ECO database is copied unchanged"
     close $report
     puts [exec cat $reports_dir/9_eco_slew_summary.txt]
     return
@@ -100,6 +110,7 @@ puts $report $misses
 
 eco_begin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+eco_ports::balance $report
 
 # The route taken up and laid again moves slack by a few picoseconds either
 # way: on run 16 this round's reroute took setup from +1.0 to +8.3 ps and

@@ -6,6 +6,7 @@
 
 source flow/common.tcl
 source flow/routed.tcl
+source flow/eco_ports.tcl
 
 set ::clock_tree_built 1
 load_routed $build_dir/final.odb flow/talus_func.sdc $build_dir/final.spef
@@ -27,6 +28,7 @@ puts $summary [format "%-32s %10.1f ps" "worst setup slack" [sta::time_sta_ui [s
 puts $summary [format "%-32s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "%-32s %10.1f ps" "total negative setup slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "%-32s %10.1f ps" "total negative hold slack" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $summary [eco_ports::summary_line]
 set file [open $reports_dir/8_route_summary.txt]
 puts -nonewline $summary [read $file]
 close $file
