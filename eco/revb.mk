@@ -9,7 +9,7 @@ REVB_LOGS   := $(REVB)/logs
 # Both stages read the incremental routing procs, whose detailed route
 # runs on ROUTE_THREADS
 REVB_PINS_IN  = eco/revb.tcl flow/eco_route.tcl $(COMMON) $(SDC_FILES) flow/pins/east_rev_b.pins $(BUILD)/final.odb
-REVB_FINAL_IN = eco/revb_final.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/finish.tcl $(COMMON) $(SDC_FILES) $(REVB)/1_pins.odb
+REVB_FINAL_IN = eco/revb_final.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/finish.tcl flow/routed.tcl $(COMMON) $(SDC_FILES) $(REVB)/1_pins.odb $(REVB)/1_pins.spef
 
 $(REVB_STAMPS)/pins.sha: FORCE | $(BUILD)/final.odb
 	@mkdir -p $(REVB_STAMPS)

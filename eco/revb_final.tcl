@@ -6,12 +6,16 @@ source flow/common.tcl
 source flow/eco_route.tcl
 source flow/finish.tcl
 source flow/eco_swap.tcl
+source flow/routed.tcl
 
 set revb_dir     build/talus_revb
 set revb_reports $revb_dir/reports
 
+# The pin move's extraction is read ahead of the functional SDC, so that
+# the SDC picks the port budgets' reference register on the extracted
+# wires, as the sign-off does (flow/routed.tcl)
 set ::clock_tree_built 1
-load_design $revb_dir/1_pins.odb flow/talus_func.sdc
+load_routed $revb_dir/1_pins.odb flow/talus_func.sdc $revb_dir/1_pins.spef
 
 set block [ord::get_db_block]
 
@@ -46,7 +50,8 @@ proc summary {report title} {
 }
 
 # Parasitics extracted from the routed pin move. Nets that repair changes
-# fall back to the wire estimates.
+# fall back to the wire estimates, which replace every net's parasitics
+# until the extraction is read again.
 estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $revb_dir/1_pins.spef
