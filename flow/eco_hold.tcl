@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
-# eco_hold.tcl   Hold repair by threshold swaps on the routed wires
-#                (ECO round 3)
+# eco_hold.tcl   Setup and hold repair by threshold swaps on the routed
+#                wires (ECO round 3)
 # ----------------------------------------------------------------------
 
 # Every ECO round that adds a cell routes the block again, and a new route
@@ -27,8 +27,9 @@ set output $build_dir/9_eco_hold.odb
 
 # Hold slack that each endpoint is brought to, and setup slack that a swap
 # must leave through the swapped cell (both in ps, the libraries' unit)
-set hold_margin 2.0
-set setup_guard 10.0
+set hold_margin  2.0
+set setup_guard  10.0
+set setup_margin 5.0
 
 load_routed $input flow/talus_func.sdc $spef
 
@@ -42,8 +43,14 @@ proc summary {report title} {
 }
 summary $report "ECO round 2 database, extracted"
 
+# Setup first: the last route may leave a path under the 5 ps margin that
+# covers the port budgets' reference pick (flow/routed.tcl). Its swaps to
+# faster twins keep the hold margin through the swapped cell, and the hold
+# swaps below keep the setup guard.
+set setup_swaps [eco_swap::mend_setup $report $setup_margin $hold_margin]
+puts $report "threshold swaps for setup: $setup_swaps"
 lassign [eco_swap::mend $report $hold_margin $setup_guard] swaps unmended
-puts $report "threshold swaps: $swaps"
+puts $report "threshold swaps for hold: $swaps"
 summary $report "after the round"
 
 if {[llength $unmended]} {

@@ -158,3 +158,45 @@ proc eco_split::cut_nets {report} {
     }
     return $lines
 }
+
+# Long nets of the setup paths under margin_ps (ps): every signal net of
+# such a path whose load on the path lies more than span_um (Manhattan)
+# from its driver, as a list of database net names. A port's net is left
+# out, since eco_split::cut needs a cell pin as its driver. The names are
+# read before any change, for the reason given in flow/eco_swap.tcl.
+#
+# On run 26's final database every path under 0 ps began at bundle_ready
+# on the west edge and crossed the block twice: net12238 ran 144 um east to
+# the line queue's logic and net9433 119 um back west to the realigner's
+# clock gate, and the two wires took about 60 and 50 ps at SS. Cut half
+# way with an SLVT BUFx12f, they gained 12 to 15 ps on the four worst
+# endpoints on placement estimates.
+proc eco_split::setup_long_nets {margin_ps span_um} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set span  [expr {$span_um * $units}]
+    set names [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin_ps \
+                          -group_path_count 200 -endpoint_path_count 1] {
+        # The path's pins run from the endpoint back to the startpoint, so
+        # a driver's load on the path is the pin before it in the list
+        set pins [[$path_end path] pins]
+        for {set i 1} {$i < [llength $pins]} {incr i} {
+            set pin [lindex $pins $i]
+            if {[get_property $pin direction] ne "output"} continue
+            set driver [sta::sta_to_db_pin $pin]
+            set load   [sta::sta_to_db_pin [lindex $pins $i-1]]
+            if {$driver in {"" NULL} || $load in {"" NULL}} continue
+            set net [$driver getNet]
+            if {$net eq "NULL" || $net ne [$load getNet] || [$net getSigType] ne "SIGNAL"
+                || [llength [$net getBTerms]]} {
+                continue
+            }
+            lassign [eco_split::xy $driver] dx dy
+            lassign [eco_split::xy $load] lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) > $span} {
+                dict set names [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $names]
+}

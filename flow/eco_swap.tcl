@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco_swap.tcl   Hold repair by threshold swaps on routed wires
+# eco_swap.tcl   Setup and hold repair by threshold swaps on routed wires
 # ----------------------------------------------------------------------
 
 # A routed block's hold misses are mended without touching a wire: cells
@@ -13,7 +13,10 @@
 # database. Used by ECO round 3 of rev A (flow/eco_hold.tcl) and by the
 # rev B ECO (eco/revb_final.tcl).
 #
-# Slew misses on routed wires are mended the other way round: the driver
+# Setup misses are mended the other way round, by swaps of the failing
+# paths' cells to a faster twin (eco_swap::mend_setup), kept only when the
+# hold slack through the cell stays at least a guard. Slew misses on
+# routed wires are mended that way too: the driver
 # of the failing net is swapped to a faster threshold of the same
 # footprint (eco_swap::mend_slew), kept only when the misses fall and the
 # hold slack through the driver stays at least the margin.
@@ -174,6 +177,57 @@ proc eco_swap::mend {report hold_margin setup_guard} {
         }
     }
     return [list $swaps $unmended]
+}
+
+# Brings the worst setup slack to setup_margin (ps) by swaps of the
+# failing paths' data cells (registers and clock gates aside) to their
+# faster twin of the same footprint. A swap is kept when the setup slack
+# through the cell rises, the hold slack through it in either mode stays
+# at least hold_guard (ps), or no lower where it was already less, and no
+# slew or capacitance miss appears. The cells are named before the first
+# swap of each pass, for the reason given in mend. Writes each pass to the
+# report channel and returns the number of swaps.
+proc eco_swap::mend_setup {report setup_margin hold_guard} {
+    set db     [ord::get_db]
+    set block  [ord::get_db_block]
+    set misses [eco_swap::electrical_violations]
+    set swaps  0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$worst >= $setup_margin} break
+        set names [dict create]
+        foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                              -group_path_count 200 -endpoint_path_count 1] {
+            foreach inst [eco_swap::data_path_cells $path_end] {
+                dict set names [$inst getName] 1
+            }
+        }
+        set kept 0
+        foreach name [dict keys $names] {
+            set inst [$block findInst $name]
+            set old  [$inst getMaster]
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [$old getName]]} continue
+            set twin [$db findMaster [eco_swap::faster_master [$old getName]]]
+            if {$twin eq "NULL" || $twin eq ""} continue
+            if {[eco_swap::footprint $old] ne [eco_swap::footprint $twin]} continue
+            set setup_before [eco_swap::setup_through $inst]
+            set hold_before  [eco_swap::hold_through $inst]
+            $inst swapMaster $twin
+            if {[eco_swap::setup_through $inst] <= $setup_before
+                || [eco_swap::hold_through $inst] < min($hold_guard, $hold_before)
+                || [eco_swap::electrical_violations] > $misses} {
+                $inst swapMaster $old
+                continue
+            }
+            incr kept
+        }
+        incr swaps $kept
+        puts $report [format "setup pass %d: %d cells on paths under %.1f ps, %d swapped to a faster twin, worst setup %.1f ps" \
+                          $pass [dict size $names] $setup_margin $kept [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        flush $report
+        if {!$kept} break
+    }
+    return $swaps
 }
 
 # Pins that miss the slew or capacitance limit in either mode (the scan
