@@ -55,8 +55,8 @@ STITCH_IN    = flow/stitch.tcl $(COMMON) $(SDC_FILES) $(BUILD)/5_place.odb
 CTS_IN       = flow/cts.tcl $(COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb
 ROUTE_IN     = flow/route.tcl $(COMMON) $(SDC_FILES) $(BUILD)/7_cts.odb
 DETAIL_IN    = flow/detail.tcl $(COMMON) $(BUILD)/8_global.odb
-ECO_IN       = flow/eco.tcl flow/eco_route.tcl flow/eco_ports.tcl flow/eco_split.tcl flow/routed.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
-ECO_SLEW_IN  = flow/eco_slew.tcl flow/eco_split.tcl flow/eco_route.tcl flow/eco_ports.tcl flow/routed.tcl flow/eco_probe.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
+ECO_IN       = flow/eco.tcl flow/eco_route.tcl flow/eco_ports.tcl flow/eco_skew.tcl flow/routed.tcl $(COMMON) $(SDC_FILES) $(BUILD)/8_route.odb
+ECO_SLEW_IN  = flow/eco_slew.tcl flow/eco_split.tcl flow/eco_route.tcl flow/eco_ports.tcl flow/eco_skew.tcl flow/routed.tcl flow/eco_probe.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco.odb
 # ECO round 3 reads the extraction that ECO round 2 writes of its database
 ECO_HOLD_IN  = flow/eco_hold.tcl flow/eco_swap.tcl flow/routed.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_slew.odb $(BUILD)/9_eco_slew_after.spef
 FINAL_IN     = flow/final.tcl flow/final_timing.tcl flow/finish.tcl flow/routed.tcl flow/eco_ports.tcl $(COMMON) $(SDC_FILES) $(BUILD)/9_eco_hold.odb

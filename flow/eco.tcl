@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/eco_route.tcl
 source flow/eco_ports.tcl
-source flow/eco_split.tcl
+source flow/eco_skew.tcl
 source flow/routed.tcl
 
 set ::clock_tree_built 1
@@ -258,20 +258,6 @@ proc electrical_swaps {label} {
 }
 
 # ----------------------------------------------------------------------
-# Long wires of the setup paths
-# ----------------------------------------------------------------------
-
-# Paths that the swaps leave under the 5 ps margin, whose cells are at the
-# fastest threshold, can still lose a long wire: each such net is cut half
-# way by a buffer (flow/eco_split.tcl) below, ahead of the route. The names
-# are read here, before any net changes.
-set long_nets {}
-if {[sta::worst_slack_cmd max] < [sta::time_ui_sta 5]} {
-    set long_nets [eco_split::setup_long_nets 5.0 80.0]
-}
-puts $report "long nets on setup paths under 5 ps: [llength $long_nets] $long_nets"
-
-# ----------------------------------------------------------------------
 # Hold buffers, resizing and electrical repair
 # ----------------------------------------------------------------------
 
@@ -287,23 +273,21 @@ set added   0
 set removed 0
 set resized 0
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-    || [electrical_violations] > 0 || $ports_worst > $eco_ports::limit_ps
-    || [llength $long_nets]} {
+    || [electrical_violations] > 0 || $ports_worst > $eco_ports::limit_ps} {
     eco_begin
 
-    # The port registers are balanced first, so that the repair below
-    # times their paths on the clock arrivals that they will have
+    # The port registers are balanced first and the capture clocks of the
+    # setup paths that the swaps left under 5 ps are delayed where the
+    # launched paths allow (flow/eco_skew.tcl), so that the repair below
+    # times every path on the clock arrivals that it will have
     lassign [eco_ports::balance $report] port_buffers ports_moved
+    set skew_buffers [eco_skew::apply $report]
     flush $report
 
     # The scan nets are constant in functional mode, so repair_design would
-    # not see them, while sign-off checks their slew in every mode. The
-    # route below lays every wire again: on run 26 it took the scan-enable
-    # net of six of the line pair's clock gates from under 90% of the slew
-    # limit (the margin of 10 then) to 4% over it, which cost a second
-    # round with a route of its own, so the margin is 20%.
+    # not see them, while sign-off checks their slew in every mode
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
     if {[sta::worst_slack_cmd max] < 0} {
@@ -320,17 +304,6 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
     # run 14 that took 163 buffers for 157 endpoints, against 50 with the
     # design still routed.
     repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-
-    # The long setup nets found above, cut with the platform's SLVT BUFx12f
-    set slew_buffer $eco_split::buffer_cell
-    set eco_split::buffer_cell BUFx12f_ASAP7_75t_SL
-    foreach name $long_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        puts $report "setup cut: [eco_split::cut $net]"
-    }
-    set eco_split::buffer_cell $slew_buffer
-    flush $report
 
     # New cells and cells of another size, Vt swaps aside
     set changed {}

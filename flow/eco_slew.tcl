@@ -2,10 +2,12 @@
 # eco_slew.tcl   Electrical repair on the ECO's new wires (ECO round 2)
 # ----------------------------------------------------------------------
 
-# The round also cuts the long wires of setup paths under a 5 ps margin
-# (eco_split::setup_long_nets) and balances the port registers again
-# (flow/eco_ports.tcl); it copies its input unchanged when none of the
-# three applies.
+# The round also runs when a port register is beyond 55 ps of the mean and
+# balances the port registers again (flow/eco_ports.tcl); when it runs, it
+# delays the capture clocks of setup paths under 5 ps as the ECO stage does
+# (flow/eco_skew.tcl). It copies its input and that input's extraction
+# unchanged when neither a slew or capacitance miss nor a port register
+# calls for it.
 
 # The ECO stage repairs slew and capacitance on the wires of the detailed
 # route stage and then routes every signal wire again, so a long net can
@@ -42,6 +44,7 @@ source flow/common.tcl
 source flow/eco_route.tcl
 source flow/eco_split.tcl
 source flow/eco_ports.tcl
+source flow/eco_skew.tcl
 source flow/routed.tcl
 
 # The ECO stage balanced the port registers to 50 ps of the mean (flow/
@@ -100,24 +103,12 @@ summary $report "ECO database, extracted"
 
 set ports_worst [eco_ports::worst [eco_ports::offsets [eco_ports::registers]]]
 
-# Long wires of the paths under the 5 ps setup margin, which threshold
-# swaps cannot mend (flow/eco_split.tcl), as in the ECO stage. They are cut
-# here only when the worst setup is under 4 ps, the gap between the flow's
-# two-corner reading and the sign-off's on run 26 (flow/routed.tcl); above
-# that ECO round 3's swaps take the rest without a route.
-set setup_margin 5.0
-set long_nets    {}
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 4.0} {
-    set long_nets [eco_split::setup_long_nets $setup_margin 80.0]
-}
-puts $report "long nets on paths under the $setup_margin ps setup margin: [llength $long_nets] $long_nets"
-
-if {[electrical_violations] == 0 && $ports_worst <= $eco_ports::limit_ps && ![llength $long_nets]} {
+if {[electrical_violations] == 0 && $ports_worst <= $eco_ports::limit_ps} {
     file copy -force $input $output
     file copy -force $before_spef $after_spef
     file mtime $output [clock seconds]
-    puts $report "no slew or capacitance miss, no port register beyond $eco_ports::limit_ps ps and no long\
-                  net to cut on a setup path: the ECO database and its extraction are copied unchanged"
+    puts $report "no slew or capacitance miss and no port register beyond $eco_ports::limit_ps ps:\
+                  the ECO database and its extraction are copied unchanged"
     close $report
     puts [exec cat $reports_dir/9_eco_slew_summary.txt]
     return
@@ -130,6 +121,7 @@ puts $report $misses
 eco_begin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 eco_ports::balance $report
+eco_skew::apply $report
 
 # The route taken up and laid again moves slack by a few picoseconds either
 # way: on run 16 this round's reroute took setup from +1.0 to +8.3 ps and
@@ -141,26 +133,10 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set slew_nets {}
-foreach pin [eco_split::violating_pins $misses] {
-    lappend slew_nets [[[eco_split::db_iterm $pin] getNet] getName]
-}
 foreach line [eco_split::cut_nets $misses] {
     puts $report $line
 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-# The long setup nets are cut by the same rule, with the platform's SLVT
-# BUFx12f, which drives harder than the regular BUFx16f of the slew cuts
-# on these short loads; a net already cut for slew is left
-set slew_buffer $eco_split::buffer_cell
-set eco_split::buffer_cell BUFx12f_ASAP7_75t_SL
-foreach name $long_nets {
-    set net [[ord::get_db_block] findNet $name]
-    if {$name in $slew_nets || $net eq "NULL"} continue
-    puts $report "setup: [eco_split::cut $net]"
-}
-set eco_split::buffer_cell $slew_buffer
 
 # New and resized cells move; every other cell is locked
 set changed {}
