@@ -407,3 +407,23 @@ SPEF, so the port budgets' reference register was picked on wire estimates,
 input paths; the ECO stages now read the SPEF first (commit ``3b32859``,
 runs/run26.rst, section 6).
 
+10 The ECO stages on extracted references, run 27
+=================================================
+
+Read with the extraction first, run 26's final database gave the
+sign-off's failing paths within 3.7 ps, and the ECO stage on that reading
+found the paths from ``bundle_ready`` with every cell already at the
+fastest threshold. The two wires that carry the signal east to the line
+queue's logic and back west to the realigner's clock gates were cut half way
+in start 27b, which made the gates' paths 17 ps worse, so the flow gives the
+capture clocks a buffer of their own instead, where every path launched
+behind them keeps 60 ps (runs/run27.rst, sections 4 and 5). The scan chain
+ends, which made the sign-off's port skew fail, are balanced in the ECO
+stages with the other port registers, and after start 27b's route every
+port register was within 48.1 ps of the mean against the 58.8 ps bar.
+
+``eco_ports::offsets`` (``flow/eco_ports.tcl``) repeats 14 lines of the
+clock tree stage's ``port_offsets`` (``flow/cts.tcl``). One shared procedure
+would have to live in ``flow/common.tcl`` or change ``flow/cts.tcl``, and
+either would change the inputs of the stages that made run 26's route, so
+the two stay apart until those stages are run again.

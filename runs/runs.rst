@@ -153,4 +153,10 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 26   717bca9     sign-off     -10.0    -48      \-        \-        0      \-          run26.rst (SIGNOFF FAIL:
                                                                                        slack and clocks' port
                                                                                        skew; flow read +5.5)
+27a  0080253     ECO,         -21.4    -120     -4.5      \-        \-     \-          run27.rst (run 26's route,
+                 extracted                                                             SPEF before SDC; -6.8 after
+                                                                                       swaps; stopped in route)
+27b  9fa8745     ECO          -22.7    -167     -3.4      \-        0      \-          run27.rst (2 wire cuts,
+                                                                                       256 cells added; 10 slew
+                                                                                       misses; round 2 stopped)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -75,16 +75,29 @@ markers. Rev A of run 26 is not signed off: `signoff run` on it (commit
   and one clock gate of the fetch queue). The flow had read the
   functional SDC before the routed wires' SPEF, so the SDC picked the
   register that sets the port budgets' reference on wire estimates, 11.8 ps
-  earlier at SS than the register picked on the extracted wires. The flow
-  on main now reads the SPEF first in the ECO stages and the final report
-  (commit 3b32859, `flow/routed.tcl`), which reads -6.3 ps on run 26's final
-  database (runs/run26.rst, section 6). The stages from the ECO stage on
-  have not been rerun with it.
+  earlier at SS than the register picked on the extracted wires
+  (runs/run26.rst, section 6).
 - clocks: port_skew in `func` at SS: two of 944 port registers are more
   than 5% of the period (58.8 ps) from the mean clock arrival, the worst
   `u_line_queue.g_entry[2].data[463]_reg` at 342.3 ps against a mean of
-  406.3 ps (64.0 ps). Run 17's tree passed this check. Nothing in the flow
-  repairs it yet.
+  406.3 ps (64.0 ps). Both are ends of scan chains, which the clock tree
+  stage's port register balance leaves out.
+
+The ECO stages on main have changed since run 26 (runs/run27.rst, section
+1): they read the extraction ahead of the SDC (commit 3b32859), balance the
+port registers with the scan chain ends among them (`flow/eco_ports.tcl`,
+commit 0080253), delay the capture clock of a setup path under 5 ps where
+the paths launched behind it allow (`flow/eco_skew.tcl`, commit abfb961),
+stop the swaps on the ECO stage's new wires at +5 ps, and swap to faster
+twins in ECO round 3 until setup reaches 5 ps. Run 27 runs them again on
+run 26's detailed route. Its start 27b, which cut long wires instead of
+delaying clocks, ended the ECO stage at -22.7 ps of setup, -3.4 ps of hold
+and 10 slew misses, with every port register within 48.1 ps of the mean:
+one of its two cuts cost 21 ps, so cuts were taken out. On that database,
+timed without the new wires, the useful skew took setup from -23.4 to
+-0.8 ps and hold to -8.3 ps for the hold repair to take. Start 27c, on the
+flow of commit abfb961, is the run in progress (runs/run27.rst, section 6).
+Rev A on the present RTL is not signed off.
 
 Rev B has not been laid out on this RTL: the rev B I/O ECO
 on run 26's final database and its sign-off have not run, so rev B's
@@ -128,12 +141,13 @@ Release 1.0 is not marked. Rev B has no layout of the present RTL, the rows
 above stand, the ECO stages still route every signal wire again, and no `make
 signoff` has run in one piece from a clean clone.
 
-Since run 17 the flow's stages on main have changed in three places:
+Since run 17 the flow's stages on main have changed in these places:
 synthesis keeps `u_boundary.align_hold` as a net, placement gives the 15
 clock gates' clock pins -150 ps of ideal insertion with their gated clock
-pins at 0 (both from commit 8da979f, run 26), and the threshold swaps of
+pins at 0 (both from commit 8da979f, run 26), the threshold swaps of
 ECO round 3 name their endpoints before the first swap (a crash of run 24's
-round 3 with two endpoints; run 26's round 3 found no endpoint). Run 24
+round 3 with two endpoints; run 26's round 3 found no endpoint), and the
+ECO stages changed as given above (run 27). Run 24
 (runs/run24.rst) built the route of the touched nets to 0 router markers
 on a branch and rev A on it: setup +6.3 ps and hold +5.0 ps at sign-off,
 ECO stage 38 min and ECO round 2 11 min, against 1 h 26 min and 1 h 29 min,
@@ -145,7 +159,7 @@ workaround are in the integration notes, section 10.1. `make signoff` prints
 a table of the time of each stage (build/stage_times.txt) ahead of its
 verdicts.
 
-The history of runs 15 to 26 is in [runs/history.rst](runs/history.rst) and
+The history of runs 15 to 27 is in [runs/history.rst](runs/history.rst) and
 the run table in [runs/runs.rst](runs/runs.rst).
 
 ## Build
@@ -158,7 +172,7 @@ The following table gives the make targets.
 | `make sim-errata` | the workaround run of erratum `slow_core_invalidate` (passes) and the failing case (the row's miss, so the target fails) |
 | `make model` | Murphi models (outside CI) |
 | `make synth` ... `make place` | `build/talus/1_synth.v` to `5_place.odb` |
-| `make stitch cts route detail eco eco-slew eco-hold final` | scan chains, clock trees, global and detailed routing, the ECO stage, ECO round 2 (slew on the new wires), ECO round 3 (hold by threshold swaps), final views |
+| `make stitch cts route detail eco eco-slew eco-hold final` | scan chains, clock trees, global and detailed routing, the ECO stage, ECO round 2 (slew on the new wires), ECO round 3 (setup and hold by threshold swaps), final views |
 | `make views`, `make revb`, `make views-revb` | hand-off views of rev A, the rev B ECO (`build/talus_revb/`), its views |
 | `make gds` | `build/talus/final.gds` |
 | `make signoff` | `make check-memory` (RAM and swap for `SIGNOFF_JOBS`), then every stage to GDS, `signoff run` and the own checks for rev A (`make signoff-reva`), then the same for rev B (`make signoff-revb`, own checks `make own-checks-revb`), then a summary of both verdicts and the own checks against signoff/pending |
