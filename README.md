@@ -229,8 +229,10 @@ machine to itself, it printed "4 passed, 0 failed" after 11 min 55 s on this
 15-core machine. On `8da979f` (the present RTL and flow), with an empty HOME
 and beside run 26's detailed route at 12 threads, it printed "4 passed,
 0 failed" after 27 min 45 s, on `9ba4495`, beside run 26's ECO round 2,
-after 26 min 12 s, and on `3b32859` (the flow change of `flow/routed.tcl`),
-beside run 26's sign-off, after 22 min 7 s. On `29c68cf`, beside the ECO route of run 23c, it took
+after 26 min 12 s, on `3b32859` (the flow change of `flow/routed.tcl`),
+beside run 26's sign-off, after 22 min 7 s, on `0080253` (the port register
+balance of the ECO stages), beside run 27's ECO stage, after 25 min 31 s,
+and on `7b28ad1`, beside run 27's ECO stage, after 27 min 28 s. On `29c68cf`, beside the ECO route of run 23c, it took
 15 min 15 s.
 
 ## Tools
