@@ -162,13 +162,42 @@ margin were taken out of the flow.
 6 Start 27c
 ===========
 
-Start 27c runs ``make gds views`` on commit ``abfb961`` from 08:22 UTC. Its
-ECO stage had not ended when this record was written.
+Start 27c ran ``make gds views`` on commit ``abfb961`` from 08:22 UTC. Its
+ECO stage ended at 10:44 UTC (2 h 22 min, the route of every signal wire
+from about 08:38 to 10:40, 0 markers after the last iteration). Before its
+route it found what start 27b found (-21.4 ps, 50 SLVT swaps to -6.8 ps),
+balanced the same six chain ends and gave 11 capture clock pins a buffer
+of their own: ``u_line_queue.free_count[2]`` and ``[3]``, the realigner's
+clock gate ``u_icg`` and its splits 401, 407 and 408,
+``u_realign.position[0]`` and ``[2]``, ``u_boundary.word[3]``,
+``u_realign.align_ops[182]`` and the fetch queue's gate split 20 (launched
+paths behind them at 64.2 to 957.1 ps). ``repair_design`` inserted 33
+buffers in 26 nets and the hold repair 203 buffers (248 cells added in
+all). Its report (``9_eco_summary.txt``):
+
+============================  ==================  =================
+Extracted                     After the route     After the swaps
+============================  ==================  =================
+worst setup slack             +3.8 ps             +8.9 ps
+total negative setup slack    0                   0
+worst hold slack              -1.1 ps             -1.1 ps
+slew and capacitance misses   0                   0
+worst port register offset    48.1 ps             58.8 ps
+router markers                0                   0
+============================  ==================  =================
+
+Both columns are read on the same extraction in the same session; between
+them the stage made 2 threshold swaps for hold and none for setup, so the
+rise of setup by 5.1 ps and of ``u_line_pair.lp_data[19]_reg``'s offset
+from +48.1 to +58.8 ps at SS do not come from the swaps, and their cause
+was not found when this record was written. The worst port register,
+the head of scan chain 8, is within the sign-off's 58.8 ps by the
+reading on the right only to the rounding. ECO round 2 started at 10:44.
 
 7 What was not run
 ==================
 
-No stage after the ECO stage has run on the flow of commit ``abfb961``, and
-no sign-off has run on run 27. The rev B I/O ECO has not run on a layout of
+ECO round 2, round 3, the final stage and the views of start 27c had not
+ended when this record was written, and no sign-off has run on run 27. The rev B I/O ECO has not run on a layout of
 the present RTL. The own checks of run 26 and run 27 (``check_clocks`` and
 the others) have not run.

@@ -96,8 +96,14 @@ and 10 slew misses, with every port register within 48.1 ps of the mean:
 one of its two cuts cost 21 ps, so cuts were taken out. On that database,
 timed without the new wires, the useful skew took setup from -23.4 to
 -0.8 ps and hold to -8.3 ps for the hold repair to take. Start 27c, on the
-flow of commit abfb961, is the run in progress (runs/run27.rst, section 6).
-Rev A on the present RTL is not signed off.
+flow of commit abfb961, gave 11 capture clock pins a buffer of their own
+and ended the ECO stage with setup +8.9 ps, hold -1.1 ps, no slew or
+capacitance miss, 0 router markers and the worst port register (the head of
+scan chain 8) at 58.8 ps of the mean at SS, level with the sign-off's bar,
+by the flow's own timing (runs/run27.rst, section 6). Its ECO round 2
+(which the port register calls for), round 3, final stage and views had
+not ended when this was written, and no sign-off has run on it. Rev A on
+the present RTL is not signed off.
 
 Rev B has not been laid out on this RTL: the rev B I/O ECO
 on run 26's final database and its sign-off have not run, so rev B's
