@@ -190,14 +190,22 @@ Both columns are read on the same extraction in the same session; between
 them the stage made 2 threshold swaps for hold and none for setup, so the
 rise of setup by 5.1 ps and of ``u_line_pair.lp_data[19]_reg``'s offset
 from +48.1 to +58.8 ps at SS do not come from the swaps, and their cause
-was not found when this record was written. The worst port register,
-the head of scan chain 8, is within the sign-off's 58.8 ps by the
-reading on the right only to the rounding. ECO round 2 started at 10:44.
+was not found when this record was written. ECO round 2, which started at
+10:44, extracted the same database again and read it in a session of its
+own with the extraction ahead of the SDC: setup +6.3 ps, hold -1.1 ps, no
+slew or capacitance miss, and the head of scan chain 8 at +58.8 ps at SS
+(+29.8 ps at FF), so the right-hand reading of the port register stands
+and the ECO stage's setup reading is 2.6 ps high. That register is level
+with the sign-off's 58.8 ps bar, over round 2's 55 ps trigger, and round 2
+began to balance it and the other port registers over 55 ps; it was
+stopped at 10:49 UTC, before its route, when this record was landed, so
+``9_eco.odb`` of start 27c is the newest database of the build folder.
 
 7 What was not run
 ==================
 
-ECO round 2, round 3, the final stage and the views of start 27c had not
-ended when this record was written, and no sign-off has run on run 27. The rev B I/O ECO has not run on a layout of
+ECO round 2 of start 27c was stopped before its route, so round 3, the
+final stage and the views of start 27c have not run, and no sign-off has
+run on run 27. The rev B I/O ECO has not run on a layout of
 the present RTL. The own checks of run 26 and run 27 (``check_clocks`` and
 the others) have not run.

@@ -159,7 +159,9 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 27b  9fa8745     ECO          -22.7    -167     -3.4      \-        0      \-          run27.rst (2 wire cuts,
                                                                                        256 cells added; 10 slew
                                                                                        misses; round 2 stopped)
-27c  abfb961     ECO          +8.9     0        -1.1      \-        0      \-          run27.rst (11 skew buffers,
+27c  abfb961     ECO          +6.3     0        -1.1      \-        0      \-          run27.rst (11 skew buffers,
                                                                                        248 cells added; port
-                                                                                       register at 58.8 ps)
+                                                                                       register at 58.8 ps; the
+                                                                                       stage's own summary read
+                                                                                       +8.9)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -97,12 +97,14 @@ one of its two cuts cost 21 ps, so cuts were taken out. On that database,
 timed without the new wires, the useful skew took setup from -23.4 to
 -0.8 ps and hold to -8.3 ps for the hold repair to take. Start 27c, on the
 flow of commit abfb961, gave 11 capture clock pins a buffer of their own
-and ended the ECO stage with setup +8.9 ps, hold -1.1 ps, no slew or
-capacitance miss, 0 router markers and the worst port register (the head of
-scan chain 8) at 58.8 ps of the mean at SS, level with the sign-off's bar,
-by the flow's own timing (runs/run27.rst, section 6). Its ECO round 2
-(which the port register calls for), round 3, final stage and views had
-not ended when this was written, and no sign-off has run on it. Rev A on
+and ended the ECO stage with 0 router markers; read again by ECO round 2
+in a session of its own, its database gives setup +6.3 ps, hold -1.1 ps,
+no slew or capacitance miss and the worst port register (the head of scan
+chain 8) at 58.8 ps of the mean at SS, level with the sign-off's bar, by
+the flow's own timing (the ECO stage's own summary read +8.9 ps of setup;
+runs/run27.rst, section 6). Its ECO round 2
+(which the port register calls for) was stopped before its route, and
+round 3, the final stage, the views and a sign-off have not run on it. Rev A on
 the present RTL is not signed off.
 
 Rev B has not been laid out on this RTL: the rev B I/O ECO
