@@ -78,6 +78,22 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
 # Threshold swaps on the failing setup paths
 # ----------------------------------------------------------------------
 
+# True when the instance drives a net of the clock tree. A path's pins
+# run on from its launch register into the clock tree, whose buffers must
+# not change flavour: a slower trunk buffer delays every register behind
+# it. The tree's names do not tell them all (delaybuf_*_clk, eco_skew*),
+# its nets' signal type does.
+proc drives_clock {inst} {
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Cells of the kit's three threshold flavours share outline and pins, so a
 # swap to the SLVT flavour changes no wire. The swaps are made ahead of the
 # incremental route, which would otherwise route their nets again. Clock
@@ -94,7 +110,7 @@ proc swap_candidates {{margin 0}} {
             if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} continue
             set name [get_full_name $inst]
             if {[string match clk* $name] || [string match *delaybuf* $name]
-                || [string match hold* $name]} continue
+                || [string match hold* $name] || [drives_clock $inst]} continue
             if {![llength [get_lib_cells -quiet */${base}SL]]} continue
             dict set names $name ${base}SL
         }
@@ -152,7 +168,7 @@ proc hold_candidates {} {
             set cell [get_name [$inst cell]]
             if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} continue
             set name [get_full_name $inst]
-            if {[string match clk* $name]} continue
+            if {[string match clk* $name] || [drives_clock $inst]} continue
             set slower [slower_flavour $cell]
             if {$slower ne ""} {
                 dict set names $name [list $cell $slower]
