@@ -84,7 +84,12 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
 # it. The tree's names do not tell them all (delaybuf_*_clk, eco_skew*),
 # its nets' signal type does.
 proc drives_clock {inst} {
-    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    # The top instance, whose pins are the ports, has no database instance
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || $db_inst eq ""} {
+        return 0
+    }
+    foreach iterm [$db_inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
