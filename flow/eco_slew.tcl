@@ -111,7 +111,7 @@ if {[electrical_violations] == 0 && $ports_worst <= $eco_ports::limit_ps} {
                   the ECO database and its extraction are copied unchanged"
     close $report
     puts [exec cat $reports_dir/9_eco_slew_summary.txt]
-    return
+    exit
 }
 
 unset_case_analysis [get_ports {scan_en scan_mode}]

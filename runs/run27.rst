@@ -14,7 +14,7 @@ detailed route (runs/run26.rst), by ``make gds views`` in the repository's
 build folder, on the 15-core, 48 GB machine of runs 25 and 26 with its
 40 GB swap file. Synthesis to detailed routing were not run again: their
 content stamps matched, so ``8_route.odb`` is run 26's. The ECO stage was
-started three times on 2026-12-27, each time on a flow that the start
+started five times on 2026-12-27, each time on a flow that the start
 before it had shown wrong:
 
 =====  ===========  ===========  ==================================================
@@ -26,10 +26,15 @@ Start  Commit       UTC          End
 27b    ``9fa8745``  05:57-08:02  the ECO stage ended at -22.7 ps of setup
                                  (section 4); ECO round 2 was stopped in its
                                  route
-27c    ``abfb961``  from 08:22   section 6
+27c    ``abfb961``  08:22-11:31  the ECO stage ended at +6.3 ps of setup with the
+                                 worst port register at 58.8 ps (section 6); ECO
+                                 round 2 was stopped twice
+27d    ``4d35a7c``  11:33-11:49  stopped by an error of the new clock cell test
+                                 on the top instance (section 6)
+27e    ``c786409``  from 11:52   section 7
 =====  ===========  ===========  ==================================================
 
-Against run 26's flow (commit ``8da979f``), all three read the routed
+Against run 26's flow (commit ``8da979f``), all five read the routed
 database's extraction ahead of the functional SDC (``flow/routed.tcl``,
 commit ``3b32859``), so that the port budgets' reference register is picked
 on the extracted wires (runs/run26.rst, section 6), balance the port
@@ -186,20 +191,43 @@ worst port register offset    48.1 ps             58.8 ps
 router markers                0                   0
 ============================  ==================  =================
 
-Both columns are read on the same extraction in the same session; between
-them the stage made 2 threshold swaps for hold and none for setup, so the
-rise of setup by 5.1 ps and of ``u_line_pair.lp_data[19]_reg``'s offset
-from +48.1 to +58.8 ps at SS do not come from the swaps, and their cause
-was not found when this record was written. ECO round 2, which started at
-10:44, extracted the same database again and read it in a session of its
-own with the extraction ahead of the SDC: setup +6.3 ps, hold -1.1 ps, no
-slew or capacitance miss, and the head of scan chain 8 at +58.8 ps at SS
-(+29.8 ps at FF), so the right-hand reading of the port register stands
-and the ECO stage's setup reading is 2.6 ps high. That register is level
-with the sign-off's 58.8 ps bar, over round 2's 55 ps trigger, and round 2
-began to balance it and the other port registers over 55 ps; it was
-stopped at 10:49 UTC, before its route, when this record was landed, so
-``9_eco.odb`` of start 27c is the newest database of the build folder.
+Both columns are read on the same extraction in the same session. Between
+them the stage's hold swaps on the new wires kept two cells, the clock
+tree's trunk buffers ``delaybuf_55_clk`` and ``delaybuf_59_clk``, which
+they moved from LVT to RVT. A hold path's pins run on from its launch
+register into the clock tree, and the swaps kept out only cells named
+``clk*``, which these delay buffers of the tree builder are not. Every
+register behind the two buffers then arrived later, the head of scan chain
+8 (``u_line_pair.lp_data[19]_reg``) by 10.7 ps at SS, which took it from
++48.1 to +58.8 ps, level with the sign-off's bar. ECO round 2, which
+started at 10:44, extracted the same database again and read it in a
+session of its own with the extraction ahead of the SDC: setup +6.3 ps,
+hold -1.1 ps, no slew or capacitance miss, and the same +58.8 ps (+29.8 ps
+at FF). The ECO stage's +8.9 ps of setup lies 2.6 ps above that reading;
+the ECO session had read its SDC, which picks the port budgets' reference
+register, before its edits, which may account for it, but that was not
+traced. Round 2 began to balance the port registers over 55 ps and was
+stopped at 10:49 UTC, before its route. Started again at 11:19 UTC, it was
+stopped at 11:31 UTC in its route, once the cause below was found.
+
+The ECO database and its extraction, read in a session of their own
+(extraction ahead of the SDC), with the two buffers put back to LVT:
+
+==================================  ==========  ==========  ==========================
+Database                            Setup       Hold        Worst port register (SS)
+==================================  ==========  ==========  ==========================
+As the ECO stage wrote it           +6.3 ps     -1.1 ps     +58.8 ps
+``delaybuf_55_clk`` back to LVT     +6.3 ps     -1.1 ps     +51.7 ps
+Both back to LVT                    +7.0 ps     -1.1 ps     +48.1 ps
+==================================  ==========  ==========  ==========================
+
+The ECO stage's threshold swaps now skip every cell that drives a net of
+the clock tree, found by the net's signal type (``drives_clock`` in
+``flow/eco.tcl``, commit ``4d35a7c``), as ECO round 3's swaps already did.
+Start 27d, on that commit, stopped in its first hold swaps: the test asked
+the top instance, whose pins are the ports, for its database instance.
+Commit ``c786409`` answers 0 there; its candidate procedures were then run
+on start 27c's ECO database in a session of their own before start 27e.
 
 7 What was not run
 ==================
