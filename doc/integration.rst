@@ -41,7 +41,7 @@ Pin order         pin order files of the revision, kept in ``flow/pins``
 The block is delivered together with its sign-off result at the limits of its
 own revision. A revision that has not reached SIGNOFF PASS is delivered from
 its best routed database, and the release says which checks are open. The
-rev A views in the repository (``views/reva``) are those of run 26, built
+rev A views in the repository (``views/reva``) are those of run 27, built
 from the present RTL. The rev B views (``views/revb``) were built from the
 RTL before the miss control replayed stale lookups (interface specification,
 section 6.3), and rev B has not been laid out on the present RTL.
@@ -204,9 +204,7 @@ extraction rules, so one SPEF serves all three corners. The SDC files are
 those of the flow, and the functional one already holds the rev B budgets of
 the west pins, which also meet rev A's. The LEF abstracts and the Liberty
 models are kept in ``views/reva`` and ``views/revb`` of the repository, and
-the sign-off holds them equal to the rebuilt ones. The rev A views are
-those of run 17 (after ECO round 3), and the rev B views those of the rev B
-ECO on run 17's final database (its run record, runs/revb17.rst).
+the sign-off holds them equal to the rebuilt ones.
 
 9.2 Pin order
 -------------
@@ -269,7 +267,7 @@ The Liberty models carry the clock tree of the block in the arcs from
 wires again, so a rev B model differs from the rev A model that it was built
 on by a few tenths of a picosecond. The following table gives the insertion
 of ``clk`` as the mean arrival at the registers that the views stage reports
-in each corner's session: rev A from run 26 (after ECO round 3, present
+in each corner's session: rev A from run 27 (after ECO round 3, present
 RTL), rev B from the rev B ECO of run 17, which is built on the RTL before
 the miss control replayed stale lookups and on run 17's rev A, whose
 figures were 392.9, 306.1 and 256.9 ps.
@@ -277,12 +275,12 @@ figures were 392.9, 306.1 and 256.9 ps.
 ======  ======================  ======================
 Corner  Rev A mean arrival      Rev B mean arrival
 ======  ======================  ======================
-SS      378.3 ps                393.1 ps
-TT      297.3 ps                306.3 ps
+SS      378.5 ps                393.1 ps
+TT      297.4 ps                306.3 ps
 FF      252.3 ps                257.1 ps
 ======  ======================  ======================
 
-The mean arrival of ``hclk`` is 47.3 ps (SS), 37.0 ps (TT) and 31.5 ps (FF)
+The mean arrival of ``hclk`` is 47.3 ps (SS), 37.0 ps (TT) and 31.4 ps (FF)
 in rev A, and 47.9, 37.7 and 32.2 ps in rev B.
 The figures leave out the driver of the clock port, which the tile's own
 tree supplies.

@@ -422,6 +422,16 @@ ends, which made the sign-off's port skew fail, are balanced in the ECO
 stages with the other port registers, and after start 27b's route every
 port register was within 48.1 ps of the mean against the 58.8 ps bar.
 
+The ECO stage's hold swaps walk the pins of each failing hold path, which
+run on past the launch register into the clock tree. They kept out cells
+named ``clk*`` only, so in start 27c they moved two of the tree builder's
+trunk delay buffers (``delaybuf_55_clk``, ``delaybuf_59_clk``) to RVT, and
+the head of scan chain 8 went from 48.1 to 58.8 ps of the mean. The swaps
+of the ECO stage now skip every cell that drives a net of the clock tree,
+by the net's signal type, as ECO round 3's swaps already did, and start
+27e's ECO stage left every port register within 48.1 ps (runs/run27.rst,
+sections 6 and 7).
+
 ``eco_ports::offsets`` (``flow/eco_ports.tcl``) repeats 14 lines of the
 clock tree stage's ``port_offsets`` (``flow/cts.tcl``). One shared procedure
 would have to live in ``flow/common.tcl`` or change ``flow/cts.tcl``, and

@@ -229,7 +229,57 @@ the top instance, whose pins are the ports, for its database instance.
 Commit ``c786409`` answers 0 there; its candidate procedures were then run
 on start 27c's ECO database in a session of their own before start 27e.
 
-7 What was not run
+7 Start 27e
+===========
+
+Start 27e ran ``make gds views`` on commit ``c786409`` from 11:52 UTC. Its
+ECO stage ended at 14:00 UTC (2 h 8 min). Before the route it made the
+same 50 SLVT swaps and the same 2 hold swaps of data cells as start 27c,
+balanced the same six chain ends and gave the same 11 capture clock pins a
+buffer of their own, and added the same 248 cells; after the route (0
+markers) its hold swaps found no candidate. Its report
+(``9_eco_summary.txt``) read +3.8 ps of setup, -1.1 ps of hold, no slew or
+capacitance miss and the worst port register, the head of scan chain 8, at
++48.1 ps, in both columns.
+
+ECO round 2 read the database in a session of its own (extraction ahead of
+the SDC): setup +3.2 ps, hold -1.1 ps, no slew or capacitance miss and the
+same +48.1 ps, under its 55 ps trigger, so it copies the database and its
+extraction. That copy path, run here for the first time, stopped the first
+time with ``invoked "return" outside of a proc``, since the stage's script
+runs at the top level; commit ``86d4b21`` ends the session there with
+``exit``, and make went on from round 2. The same ``return`` stands in the
+ECO stage's own copy path (a routed database that already meets timing),
+which has not run; it was not changed, so that the ECO stage's inputs stay
+those of this run.
+
+ECO round 3 (``9_eco_hold_summary.txt``) swapped 7 cells of the paths
+under 5 ps to faster twins (setup +3.2 to +9.3 ps) and 5 registers that
+launch the scan-input hold misses to RVT (hold -1.1 to +2.0 ps, the 2 ps
+margin; setup through each at 364.7 ps or more). The final stage's report
+(``9_final_summary.txt``), both corners loaded:
+
+=====================================  ==========
+Final database, extracted
+=====================================  ==========
+worst setup slack                      +9.3 ps
+total negative setup slack             0
+worst hold slack                       +2.0 ps
+worst port register offset             48.1 ps
+router markers                         0
+=====================================  ==========
+
+A session with one corner loaded, as the sign-off times, read the same
+final database and extraction at +9.3 ps of setup at SS
+(``u_line_pair.lp_data[337]_reg/D``, on the hit path from the tag macros)
+and +2.0 ps of hold at FF (``u_data_col3.g_way[0].u_data.u_macro/wd_in[96]``),
+so on this database the two-corner pick of the reference register gave the
+same figures. The views stage read a mean ``clk`` arrival at the registers
+of 378.5 ps at SS, 297.4 ps at TT and 252.3 ps at FF (``hclk`` 47.3, 37.0
+and 31.4 ps). The LEF abstract is unchanged from run 26, and the Liberty
+models in ``views/reva`` are those of this run (commit ``76543b2``).
+
+8 What was not run
 ==================
 
 ECO round 2 of start 27c was stopped before its route, so round 3, the

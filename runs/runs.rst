@@ -161,7 +161,17 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        misses; round 2 stopped)
 27c  abfb961     ECO          +6.3     0        -1.1      \-        0      \-          run27.rst (11 skew buffers,
                                                                                        248 cells added; port
-                                                                                       register at 58.8 ps; the
-                                                                                       stage's own summary read
-                                                                                       +8.9)
+                                                                                       register at 58.8 ps behind
+                                                                                       2 trunk buffers swapped to
+                                                                                       RVT; the stage's own
+                                                                                       summary read +8.9)
+27d  4d35a7c     ECO          \-       \-       \-        \-        \-     \-          run27.rst (stopped by an
+                                                                                       error in its first hold
+                                                                                       swaps)
+27e  c786409     ECO          +3.2     0        -1.1      \-        0      \-          run27.rst (no clock cell
+                                                                                       swapped; 248 cells added;
+                                                                                       port register at 48.1 ps;
+                                                                                       round 2 copies it)
+27e  86d4b21     ECO round    +9.3     0        +2.0      \-        0      \-          run27.rst (7 setup and 5
+                 3 and final                                                           hold swaps)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================
