@@ -254,10 +254,10 @@ shape on M8 or M9, so the top is free to route both layers over it.
 The block takes 3% of the supply per rail, its own share, from the M8 feed
 points to the cells. The top's drop from its bumps to the feed points comes
 on top of the block's and is the top's to budget. Rev A measured 1.54% on
-VDD and 1.52% on VSS (10.8 and 10.7 mV, worst at the way 0 tag macro of
-bank 0) in the sign-off of run 15, at 145.0 mW on the workload. The
-sign-offs of run 17 read a worst drop of 1.54% (10.8 mV) for rev A and for
-rev B, which keeps the grid (145.0 and 145.6 mW).
+VDD and 1.52% on VSS (10.8 and 10.6 mV, worst at the way 0 tag macro of
+bank 0) in the sign-off of run 27, at 145.5 mW on the workload. Rev B, which
+keeps the grid, read a worst drop of 1.54% (10.8 mV) at 145.6 mW in its
+sign-off on run 17.
 
 9.5 Clock latency of the timing models
 --------------------------------------
@@ -306,7 +306,7 @@ every erratum applies to rev A and rev B.
 ========================  ================================================  =========
 Erratum                   Effect                                            Revisions
 ========================  ================================================  =========
-``slow_core_invalidate``  After a fabric reset, INVALIDATE can read 0      A and B
+``slow_core_invalidate``  After a fabric reset, INVALIDATE can read 0       A and B
                           before the requested walk has run (``clk``
                           below about 267 MHz), and a start written
                           just after a read of 0 can be ignored (seen

@@ -186,7 +186,7 @@ the nets over the slew limit (section 6).
 Rev A's later stages ran on main from the ECO database of 24f:
 
 =======================  ========  ============  ==========  ==========================================
-Stage                    Commit    Time          Setup, hold Result
+Stage                    Commit    Time          Setup/hold  Result
 =======================  ========  ============  ==========  ==========================================
 ECO round 2              66b33c5   10 min 47 s   +6.3, -2.5  2 cells resized for setup, 19 hold buffers,
                                                              1 net cut (``net16032``, as in run 17); 234

@@ -279,11 +279,43 @@ of 378.5 ps at SS, 297.4 ps at TT and 252.3 ps at FF (``hclk`` 47.3, 37.0
 and 31.4 ps). The LEF abstract is unchanged from run 26, and the Liberty
 models in ``views/reva`` are those of this run (commit ``76543b2``).
 
-8 What was not run
+8 Sign-off
+==========
+
+``make signoff-reva SIGNOFF_FLAGS=--record`` ran on commit ``76543b2`` from
+14:35 to 16:11 UTC (1 h 36 min at ``-j 2``, the machine to itself), after
+make had found every stage's content stamp current. Its verdict, from
+``build/talus/signoff.log``:
+
+::
+
+    PASS  slack        39 of 39 items passed, 2103 s
+    PASS  clocks       16 of 16 items passed, 3295 s
+    PASS  sdc          23 of 23 items passed, 3296 s
+    PASS  routing      6 of 6 items passed, 3744 s
+    PASS  mutants      2 of 2 items passed, 5532 s
+    PASS  drc          3 of 3 items passed, 5680 s
+    SIGNOFF PASS talus: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures (``runs/signoff.csv``, rewritten by the run): setup +9.3 ps,
+hold +2.0 ps, 48,518 timed endpoints, 51,226 cells after synthesis,
+9,161.3 um2 of cell area, 145.5 mW, and a static drop of 1.54% (10.8 mV)
+on VDD and 1.52% (10.6 mV) on VSS, both at the way 0 tag macro of bank 0.
+Coverage was 441 of 441 lines and 223 of 223 branches, and 29 of 30
+mutants were caught (20 of 20 control), the survivor being mutant 21
+(``rtl/talus_line_scan.sv:19``).
+
+The own checks that ``make signoff-reva`` runs after it: ``scan_shift``
+passes (16 chains, 9,385 flops), ``reset_xcheck`` passes, ``check_targets``
+passes (starting utilization 47.9%, aspect 1.600, SLVT 14.1% of 64,382
+cells, pin order of the three edges, 13.60 Gops/s), and ``check_clocks``
+fails with ``clk`` port registers within 46.8 ps of the mean at SS and
+36.6 ps at FF against 30 ps (917 registers; ``hclk`` within 1.0 ps). The
+summary judged that miss against its pending row and passed.
+
+9 What was not run
 ==================
 
-ECO round 2 of start 27c was stopped before its route, so round 3, the
-final stage and the views of start 27c have not run, and no sign-off has
-run on run 27. The rev B I/O ECO has not run on a layout of
-the present RTL. The own checks of run 26 and run 27 (``check_clocks`` and
-the others) have not run.
+The rev B I/O ECO has not run on run 27's final database, so rev B has no
+layout of the present RTL and no sign-off on it. Run 27 has not been
+rebuilt in a clean clone.

@@ -174,4 +174,6 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        round 2 copies it)
 27e  86d4b21     ECO round    +9.3     0        +2.0      \-        0      \-          run27.rst (7 setup and 5
                  3 and final                                                           hold swaps)
+27e  76543b2     sign-off     +9.3     0        +2.0      \-        0      9,161 um2   run27.rst (SIGNOFF PASS,
+                                                                                       29 passed; 1 h 36 min)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

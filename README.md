@@ -12,127 +12,98 @@ two copies.
 
 <img src="runs/floorplan.png" width="450" alt="Floorplan of the talus block">
 
-*Final database of run 26 (rev A after ECO round 3, present RTL), drawn by
-scripts/floorplan_picture.py: data columns c0 to c3 with their tag banks at
-the channel heads, cells coloured by unit (flow buffers grey), ports by pin
-group. A gate takes the unit of the net it drives or of its neighbours. The
-routed picture of run 26 is runs/layout.png.*
+*Final database of run 27 (rev A after ECO round 3, present RTL, signed
+off), drawn by scripts/floorplan_picture.py: data columns c0 to c3 with
+their tag banks at the channel heads, cells coloured by unit (flow buffers
+grey), ports by pin group. A gate takes the unit of the net it drives or of
+its neighbours. The routed picture of run 27 is runs/layout.png.*
 
 ## Targets
 
 The following table gives each target of the specification and the figures
 measured in both revisions, each with the run and commit that gave it. Rev A
-is run 26 (runs/run26.rst), laid out on the present RTL, whose sign-off run
-on commit 717bca9 failed the slack and clocks checks (see Status). Rev B is
-run 17B, the rev B I/O ECO on run 17 (runs/revb17.rst), which is of the RTL
-before the replay of stale lookups and has no layout of the present RTL.
-A rev A figure that names run 17 or run 15 is of the RTL before the change
-and has not yet been read on run 26. Their figures come from their sign-off runs, final stages or own checks. The
-SRAM macros have only a typical timing view, so every figure that depends on
-them is an estimate (Talus-IC architecture plan, section 5).
+is run 27 (runs/run27.rst), the ECO stages of the present flow on run 26's
+route of the present RTL, signed off on commit 76543b2. Rev B is run 17B,
+the rev B I/O ECO on run 17 (runs/revb17.rst), which is of the RTL before
+the replay of stale lookups and has no layout of the present RTL. The
+figures come from the sign-off runs, final stages, views stages or own
+checks. The SRAM macros have only a typical timing view, so every figure
+that depends on them is an estimate (Talus-IC architecture plan, section 5).
 
 | Target | Limit | Rev A | Run | Rev B | Run |
 |---|---|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) | setup -10.0 ps at SS in `func`; the slack check fails (10 endpoints from `bundle_ready`, TNS -48.1 ps); the flow read +5.5 ps (see Status) | run 26, 717bca9 | setup +0.9 ps; the slack check passes | run 17B, c2f9a9e |
-| Hold | no violation | +4.2 ps at FF | run 17, d9b0998 | +3.8 ps at FF | run 17B, c2f9a9e |
-| Port budgets | rev A: signoff/talus.limits.toml; rev B: bundle 590 ps, redirect 640 ps, miss and refill 590 ps | missed on 10 paths from `bundle_ready`, by up to 10.0 ps (slack check) | run 26, 717bca9 | met (slack check on the SDC, which holds the rev B budgets; `check_targets`) | run 17B, c2f9a9e |
-| Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | run 17, d9b0998 | 1.000 (sign-off bench, same RTL) | run 17B, c2f9a9e |
-| Redirect to first bundle | at most 6 cycles | 6 | run 17, d9b0998 | 6 | run 17B, c2f9a9e |
-| Cells | about 49,000 (ceiling 98,000) | 51,194 after synthesis, 63,156 placed cells without fill and taps | run 17, d9b0998 | 63,494 placed cells | run 17B, c2f9a9e |
-| ECO cells | rev B: at most 4% of rev A's instances added or moved (2,576 of run 26's 64,405; 2,554 of run 17's 63,869) | \- | | 338 added, 0 moved of 2,554 (sign-off goal) | run 17B, c2f9a9e |
-| Starting utilization | 48% | 47.9% | run 17, d9b0998 | 47.9% (`check_targets`) | run 17B, c2f9a9e |
-| Aspect | 1.6:1, taller than wide | 1.600 | run 17, d9b0998 | 1.600 | run 17B, c2f9a9e |
-| Outline | die area at most 70,582 um2 | 70,581 um2 | run 17, d9b0998 | 70,581 um2 (frozen) | run 17B, c2f9a9e |
+| Core clock | 850 MHz (1.176 ns) | setup +9.3 ps at SS in `func`; the slack check passes | run 27, 76543b2 | setup +0.9 ps; the slack check passes | run 17B, c2f9a9e |
+| Hold | no violation | +2.0 ps at FF | run 27, 76543b2 | +3.8 ps at FF | run 17B, c2f9a9e |
+| Port budgets | rev A: signoff/talus.limits.toml; rev B: bundle 590 ps, redirect 640 ps, miss and refill 590 ps | met (slack and sdc checks) | run 27, 76543b2 | met (slack check on the SDC, which holds the rev B budgets; `check_targets`) | run 17B, c2f9a9e |
+| Throughput on hits | 1 bundle per cycle | 1.000 (13.6 Gops/s), also 1.000 on two-line and padding streams | run 27, 76543b2 | 1.000 (sign-off bench, RTL before the change) | run 17B, c2f9a9e |
+| Redirect to first bundle | at most 6 cycles | 6 | run 27, 76543b2 | 6 | run 17B, c2f9a9e |
+| Cells | about 49,000 (ceiling 98,000) | 51,226 after synthesis, 64,382 placed cells without fill and taps (`check_targets`) | run 27, 76543b2 | 63,494 placed cells | run 17B, c2f9a9e |
+| ECO cells | rev B: at most 4% of rev A's instances added or moved (2,554 of run 17's 63,869) | \- | | 338 added, 0 moved of 2,554 (sign-off goal) | run 17B, c2f9a9e |
+| Starting utilization | 48% | 47.9% (`check_targets`) | run 27, 76543b2 | 47.9% (`check_targets`) | run 17B, c2f9a9e |
+| Aspect | 1.6:1, taller than wide | 1.600 (`check_targets`) | run 27, 76543b2 | 1.600 | run 17B, c2f9a9e |
+| Outline | die area at most 70,582 um2 | 70,581 um2 | run 27, 76543b2 | 70,581 um2 (frozen) | run 17B, c2f9a9e |
 | Frozen clock tree, logic, macros, grid | rev B: unchanged from rev A | \- | | the sign-off's frozen and equiv checks pass; `check_frozen_macros` passes | run 17B, c2f9a9e |
-| SLVT share | at most 35% of cells | 15.8% of 63,156 cells | run 17, d9b0998 | 15.7% of 63,494 cells | run 17B, c2f9a9e |
-| Coverage | 90% lines and branches | 440 of 440 lines, 223 of 223 branches | run 15, 92d4d6f | same RTL; the coverage check passes | run 17B, c2f9a9e |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | run 15, 92d4d6f | the mutants check passes (survivor 21 as in rev A) | run 17B, c2f9a9e |
-| Port-register spread | 30 ps of the mean | 39.3 ps slow, 34.1 ps fast (`check_clocks`, fails); the sign-off's clocks check passes | run 17, d9b0998 | 38.4 ps slow, 33.6 ps fast (`check_clocks`, fails); the sign-off's clocks check passes | run 17B, c2f9a9e |
-| Clock insertion | about 440 ps (plan, corrected) | 378.3 ps SS, 297.3 ps TT, 252.3 ps FF mean (views stage) | run 26, 717bca9 | 393.1, 306.3, 257.1 ps | run 17B, c2f9a9e |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss, every corner and mode (electrical check) | run 26, 717bca9 | no miss (after one threshold swap) | run 17B, c2f9a9e |
-| Global-route overflow | none | 0 (trial E of run 25, carried on as run 26) | run 26, 8da979f | not reported: the ECO's incremental global route runs with congestion allowed and wrote no congestion report; its detailed route ended with 0 markers | run 17B, c2f9a9e |
-| Router markers | none | 0; the routing check passes | run 26, 717bca9 | 0; the routing check passes | run 17B, c2f9a9e |
-| Static IR drop | 3% per rail | 1.54% (10.8 mV); the ir check passes | run 17, d9b0998 | 1.54% (10.8 mV); the ir check passes | run 17B, c2f9a9e |
-| DRC, LVS | no error | DRC passes (the kit's deck, 150 of 748 windows); the kit has no LVS deck, and the sign-off's metal trace passes | run 17, d9b0998 | the same checks pass | run 17B, c2f9a9e |
-| Power | no limit given; for IR drop 3.0 mW per 64x256 and 0.3 mW per 64x21 macro | 145.0 mW (sign-off figure, TT) | run 17, d9b0998 | 145.6 mW | run 17B, c2f9a9e |
+| SLVT share | at most 35% of cells | 14.1% of 64,382 cells | run 27, 76543b2 | 15.7% of 63,494 cells | run 17B, c2f9a9e |
+| Coverage | 90% lines and branches | 441 of 441 lines, 223 of 223 branches | run 27, 76543b2 | RTL before the change; the coverage check passes | run 17B, c2f9a9e |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (survivor 21) | run 27, 76543b2 | the mutants check passes (survivor 21) | run 17B, c2f9a9e |
+| Port-register spread | 30 ps of the mean | 46.8 ps slow, 36.6 ps fast (`check_clocks`, fails); the sign-off's clocks check passes | run 27, 76543b2 | 38.4 ps slow, 33.6 ps fast (`check_clocks`, fails); the sign-off's clocks check passes | run 17B, c2f9a9e |
+| Clock insertion | about 440 ps (plan, corrected) | 378.5 ps SS, 297.4 ps TT, 252.3 ps FF mean (views stage) | run 27, 76543b2 | 393.1, 306.3, 257.1 ps | run 17B, c2f9a9e |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss, every corner and mode (electrical check) | run 27, 76543b2 | no miss (after one threshold swap) | run 17B, c2f9a9e |
+| Global-route overflow | none | 0 (trial E of run 25, carried on as runs 26 and 27) | run 26, 8da979f | not reported: the ECO's incremental global route runs with congestion allowed and wrote no congestion report; its detailed route ended with 0 markers | run 17B, c2f9a9e |
+| Router markers | none | 0; the routing check passes | run 27, 76543b2 | 0; the routing check passes | run 17B, c2f9a9e |
+| Static IR drop | 3% per rail | 1.54% (10.8 mV); the ir check passes | run 27, 76543b2 | 1.54% (10.8 mV); the ir check passes | run 17B, c2f9a9e |
+| DRC, LVS | no error | DRC passes (the kit's deck, 150 of 748 windows); the kit has no LVS deck, and the sign-off's metal trace passes | run 27, 76543b2 | the same checks pass | run 17B, c2f9a9e |
+| Power | no limit given; for IR drop 3.0 mW per 64x256 and 0.3 mW per 64x21 macro | 145.5 mW (sign-off figure, TT) | run 27, 76543b2 | 145.6 mW | run 17B, c2f9a9e |
 
 ## Status
 
 The RTL on main replays a lookup that was made while a fill was still being
 written, instead of requesting its miss (interface specification, sections
-6.3 and 9; `test=miss` checks it). Rev A is laid out on this RTL as run 26
-(runs/run26.rst): synthesis keeps the fetch queue's hold as a net of its
-own and placement gives the clock gates their early insertion from the tree
-(commit 8da979f), which took setup at global routing from run 25's -52.3 ps
-to -5.3 ps. The ECO stages ended at +5.5 ps of setup and +3.3 ps of hold by
-the flow's own timing, with no slew, capacitance or fanout miss and 0 router
-markers. Rev A of run 26 is not signed off: `signoff run` on it (commit
-717bca9) gave SIGNOFF FAIL on two checks.
+6.3 and 9; `test=miss` checks it). Rev A is laid out on this RTL and signed
+off: run 27 (runs/run27.rst) ran the ECO stages of the present flow on run
+26's detailed route (runs/run26.rst, commit 8da979f), and `signoff run` on
+its final database (commit 76543b2) gave SIGNOFF PASS talus, 29 passed:
+setup +9.3 ps at SS, hold +2.0 ps at FF, no slew, capacitance or fanout
+miss, 0 router markers, and every one of the 944 port registers within the
+clocks check's 5% of the period (the flow's own reading: 48.1 ps of the
+mean at SS). The ECO stages read the extraction ahead of the SDC
+(`flow/routed.tcl`), balance the port registers with the scan chain ends
+among them (`flow/eco_ports.tcl`), give the capture clock of a setup path
+under 5 ps a buffer of its own where the paths launched behind it allow
+(`flow/eco_skew.tcl`; 11 pins in run 27), keep every cell that drives a
+clock net out of their threshold swaps, and swap to faster twins in ECO
+round 3 until setup reaches 5 ps. Of the own checks that ran after it,
+`scan_shift`, `reset_xcheck` and `check_targets` pass and `check_clocks`
+fails (46.8 ps slow, 36.6 ps fast against 30 ps) under its pending row;
+the summary of `make signoff-reva` passes.
 
-- slack: setup -10.0 ps at SS in `func`, 10 of 23,637 endpoints, TNS
-  -48.1 ps, every one on a path from `bundle_ready` (to the line queue's
-  free count, the realigner's clock gates and position, the boundary's word
-  and one clock gate of the fetch queue). The flow had read the
-  functional SDC before the routed wires' SPEF, so the SDC picked the
-  register that sets the port budgets' reference on wire estimates, 11.8 ps
-  earlier at SS than the register picked on the extracted wires
-  (runs/run26.rst, section 6).
-- clocks: port_skew in `func` at SS: two of 944 port registers are more
-  than 5% of the period (58.8 ps) from the mean clock arrival, the worst
-  `u_line_queue.g_entry[2].data[463]_reg` at 342.3 ps against a mean of
-  406.3 ps (64.0 ps). Both are ends of scan chains, which the clock tree
-  stage's port register balance leaves out.
-
-The ECO stages on main have changed since run 26 (runs/run27.rst, section
-1): they read the extraction ahead of the SDC (commit 3b32859), balance the
-port registers with the scan chain ends among them (`flow/eco_ports.tcl`,
-commit 0080253), delay the capture clock of a setup path under 5 ps where
-the paths launched behind it allow (`flow/eco_skew.tcl`, commit abfb961),
-stop the swaps on the ECO stage's new wires at +5 ps, and swap to faster
-twins in ECO round 3 until setup reaches 5 ps. Run 27 runs them again on
-run 26's detailed route. Its start 27b, which cut long wires instead of
-delaying clocks, ended the ECO stage at -22.7 ps of setup, -3.4 ps of hold
-and 10 slew misses, with every port register within 48.1 ps of the mean:
-one of its two cuts cost 21 ps, so cuts were taken out. On that database,
-timed without the new wires, the useful skew took setup from -23.4 to
--0.8 ps and hold to -8.3 ps for the hold repair to take. Start 27c, on the
-flow of commit abfb961, gave 11 capture clock pins a buffer of their own
-and ended the ECO stage with 0 router markers; read again by ECO round 2
-in a session of its own, its database gives setup +6.3 ps, hold -1.1 ps,
-no slew or capacitance miss and the worst port register (the head of scan
-chain 8) at 58.8 ps of the mean at SS, level with the sign-off's bar, by
-the flow's own timing (the ECO stage's own summary read +8.9 ps of setup;
-runs/run27.rst, section 6). Its ECO round 2
-(which the port register calls for) was stopped before its route, and
-round 3, the final stage, the views and a sign-off have not run on it. Rev A on
-the present RTL is not signed off.
-
-Rev B has not been laid out on this RTL: the rev B I/O ECO
-on run 26's final database and its sign-off have not run, so rev B's
-figures, views and sign-off below are of the RTL before the change.
+Rev B has not been laid out on this RTL: the rev B I/O ECO on run 27's
+final database (`make revb views-revb`, about 1 h 30 min) and its sign-off
+(`make signoff-revb`, about 1 h 40 min) have not run, so rev B's figures,
+views and sign-off below are of the RTL before the change.
 
 The following table gives the verdict of `signoff run` for each revision and the results of
 the own checks that run after it.
 
 | Revision | Verdict | Run, commit | Own checks |
 |---|---|---|---|
-| Rev A | SIGNOFF FAIL talus: slack and clocks failed (present RTL) | run 26, 717bca9 | not recorded: the own checks run after `signoff`, which had not ended when this was written |
-| Rev A | SIGNOFF PASS talus, 29 passed (RTL before the change) | run 17, d9b0998 | `check_clocks` fails, `scan_shift`, `reset_xcheck` and `check_targets` pass |
+| Rev A | SIGNOFF PASS talus, 29 passed (present RTL) | run 27, 76543b2 | `check_clocks` fails, `scan_shift`, `reset_xcheck` and `check_targets` pass |
 | Rev B | SIGNOFF PASS talus_revb, 30 passed (RTL before the change) | run 17B, c2f9a9e | `check_clocks` fails, `scan_shift`, `reset_xcheck`, `check_targets` and `check_frozen_macros` pass |
 
 On the RTL before the change, a clean clone with an empty build folder built
 both revisions again in runs 18 to 20, with every database, netlist and
 committed view equal to those signed off (the GDS and SPEF files but for
 their dates), and `signoff` gave the same verdicts there (rev A on 1df805f,
-rev B on f1546b0). Run 26 has not been rebuilt in a clean clone.
+rev B on f1546b0). Run 27 has not been rebuilt in a clean clone.
 
 The design is not signed off by the project's own definition while
 `check_clocks` misses its 30 ps, because that definition asks the own checks
 to pass as well as `signoff`. `make signoff` prints each verdict and each own
 check at its end and exits with 0 only when both verdicts are SIGNOFF PASS
 and every own check that fails stands under its pending row, which
-`check_clocks` does (scripts/signoff_summary.py; this ending has not yet
-closed a full run). `signoff run --release` allows nothing
+`check_clocks` does (scripts/signoff_summary.py; `make signoff-reva` ended
+with it on run 27, and no `make signoff` of both revisions has run in one
+piece on the present RTL). `signoff run --release` allows nothing
 open, so it does not pass while the rows of signoff/pending stand. No such
 run is recorded.
 
@@ -140,7 +111,7 @@ The open rows of signoff/pending are listed below.
 
 | Row | Figure | Cause |
 |---|---|---|
-| `check_clocks` | clk port registers within 39.3 ps (slow) and 34.1 ps (fast) of the mean in run 17, 38.4 and 33.6 ps in run 17B, against 30 ps | wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5) |
+| `check_clocks` | clk port registers within 46.8 ps (slow) and 36.6 ps (fast) of the mean in run 27, 38.4 and 33.6 ps in run 17B, against 30 ps | in runs 14 to 17, wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5); which registers set run 27's figures was not read |
 | `eco_incremental_route` | the ECO stages route every signal wire again; run 24's route of the touched nets (other nets held as special nets in a worker session, branch `eco-touched-route`) ended with 0 router markers in 38 min, but rev A built on it failed `signoff`: routing 869 markers, drc 293 errors (run 24, 91230a8) | the router does not keep the corner, end-of-line and spacing rules against the held special wires; every routing marker pairs a net that the route took up with another (runs/run24.rst, section 6) |
 | `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in twelve tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
 | `slow_core_invalidate` | after a fabric reset, INVALIDATE reads 0 while a further walk is pending with the core clock slower than about 267 MHz, and a start written just after a read of 0 can be ignored, seen from about 385 MHz down; the wait of the integration notes, section 10.1, applies after every fabric reset at every clock ratio | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the RTL is not changed for it |
@@ -149,13 +120,19 @@ Release 1.0 is not marked. Rev B has no layout of the present RTL, the rows
 above stand, the ECO stages still route every signal wire again, and no `make
 signoff` has run in one piece from a clean clone.
 
-Since run 17 the flow's stages on main have changed in these places:
+Since run 17, on which rev B's figures stand, the flow's stages on main
+have changed in these places:
 synthesis keeps `u_boundary.align_hold` as a net, placement gives the 15
 clock gates' clock pins -150 ps of ideal insertion with their gated clock
 pins at 0 (both from commit 8da979f, run 26), the threshold swaps of
 ECO round 3 name their endpoints before the first swap (a crash of run 24's
 round 3 with two endpoints; run 26's round 3 found no endpoint), and the
-ECO stages changed as given above (run 27). Run 24
+ECO stages changed as given above (run 27). The ECO stage's own copy path,
+for a routed database that already meets timing, the electrical limits and
+the port register balance, ends its script with `return` at the top level,
+which stopped ECO round 2's copy path in run 27 until that was changed to
+`exit`; the ECO stage's copy path has not run and was left as it is, so
+that the ECO stage's inputs stay those of run 27. Run 24
 (runs/run24.rst) built the route of the touched nets to 0 router markers
 on a branch and rev A on it: setup +6.3 ps and hold +5.0 ps at sign-off,
 ECO stage 38 min and ECO round 2 11 min, against 1 h 26 min and 1 h 29 min,
@@ -202,15 +179,18 @@ takes about 4 h 50 min to GDS. Run 26 took longer: detailed routing 1 h 58 min
 (peak 35.6 GB), the ECO stage 1 h 57 min (peak 38.8 GB) and ECO round 2
 2 h 7 min (peak 38.2 GB), each of them for part of its time beside a CI run
 or other work, and ECO round 3, the final stage and the views 2, 3 and
-4 min. The rev B ECO (`make revb`) takes 1 h 24 min
+4 min. In run 27 the ECO stage took 2 h 8 min (peak 39.5 GB), ECO round 2
+copied its database in 3 min, and ECO round 3, the final stage and the
+views took 12, 4 and 4 min. The rev B ECO (`make revb`) takes 1 h 24 min
 (1 h 17 min of it the detailed route, peak 36.4 GB), and its views 4 min.
 With the route of the touched nets of run 24 (branch `eco-touched-route`),
 the ECO stage took 38 min and ECO round 2 10 min 47 s, but rev A built on it
 failed the sign-off (see Status), so the flow keeps the reroute of every
 wire.
 
-The full `signoff run` took 1 h 28 min for rev A and 1 h 59 min for rev B,
-each at `-j 2` with the machine to itself and a 40 GB swap file added. On
+The full `signoff run` took 1 h 28 min for rev A and 1 h 59 min for rev B
+on run 17, and 1 h 36 min for rev A on run 27, each at `-j 2` with the
+machine to itself and a 40 GB swap file added. On
 run 16 it was killed for memory at `-j 6` and `-j 3` without swap, when
 `signoff` itself had grown to 19 to 26 GB beside the `rtl` check's Yosys
 processes of up to 17 GB each. The router and the sign-off run need the
