@@ -220,7 +220,9 @@ and beside run 26's detailed route at 12 threads, it printed "4 passed,
 after 26 min 12 s, on `3b32859` (the flow change of `flow/routed.tcl`),
 beside run 26's sign-off, after 22 min 7 s, on `0080253` (the port register
 balance of the ECO stages), beside run 27's ECO stage, after 25 min 31 s,
-and on `7b28ad1`, beside run 27's ECO stage, after 27 min 28 s. On `29c68cf`, beside the ECO route of run 23c, it took
+on `7b28ad1`, beside run 27's ECO stage, after 27 min 28 s, and on
+`69557df` (run 27's signed-off flow with its sign-off figures), with the
+machine to itself but for a floorplan picture, after 13 min 9 s. On `29c68cf`, beside the ECO route of run 23c, it took
 15 min 15 s.
 
 ## Tools
