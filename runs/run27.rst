@@ -245,7 +245,12 @@ capacitance miss and the worst port register, the head of scan chain 8, at
 ECO round 2 read the database in a session of its own (extraction ahead of
 the SDC): setup +3.2 ps, hold -1.1 ps, no slew or capacitance miss and the
 same +48.1 ps, under its 55 ps trigger, so it copies the database and its
-extraction. That copy path, run here for the first time, stopped the first
+extraction. Its setup lies 3.8 ps under the +7.0 ps that section 6 read
+with the two buffers put back: that session had read the SDC, which picks
+the port budgets' reference register, while the buffers were still RVT,
+and put them back afterwards, so its reference register was picked on the
+other clock tree. Round 2's reading, with the SDC read on this database, is
+the one that stands. That copy path, run here for the first time, stopped the first
 time with ``invoked "return" outside of a proc``, since the stage's script
 runs at the top level; commit ``86d4b21`` ends the session there with
 ``exit``, and make went on from round 2. The same ``return`` stands in the
