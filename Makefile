@@ -134,7 +134,8 @@ $(STAMPS)/final.sha: FORCE | $(BUILD)/9_eco_hold.odb
 #   floorplan-picture  macros and cells by unit  runs/floorplan.png
 #   signoff      rev A and rev B to GDS and views, signoff and the project's checks
 #   signoff-reva rev A alone
-#   check-memory RAM and swap for signoff at SIGNOFF_JOBS cores
+#   check-memory RAM and swap for signoff at SIGNOFF_JOBS cores (by default
+#                the largest count up to 2 that the machine holds)
 #   flow-ci      the flow through placement
 #   ci           checks run on every landing
 #   sim          testbench runs
@@ -275,14 +276,18 @@ ci:
 
 SIGNOFF_FLAGS ?=
 
-# Cores of a full sign-off run. On run 16, at 6 and at 3, the kernel
-# killed a Yosys process of the rtl check (16.5 GB) and then signoff itself
-# (19 to 26 GB). Run 17's passed at 2 in 1 h 28 min, with a 40 GB swap file
-# on the 48 GB machine. check-memory holds RAM and swap to these figures.
-SIGNOFF_JOBS ?= 2
+# Cores of a full sign-off run: the largest count up to SIGNOFF_JOBS_MAX
+# that the machine's RAM and swap hold by scripts/check_memory.py's
+# figures (43 GiB for -j 1, 60 GiB for -j 2), so a 48 GB machine without
+# swap runs at -j 1. A count given on the command line or in the
+# environment is kept, and the memory check holds the machine to it.
+SIGNOFF_JOBS_MAX ?= 2
+ifeq ($(origin SIGNOFF_JOBS),undefined)
+SIGNOFF_JOBS := $(shell python3 scripts/check_memory.py --fit $(SIGNOFF_JOBS_MAX))
+endif
 
 # The memory check runs ahead of the first stage. signoff runs it once and
-# clears MEMORY_CHECK for the revisions.
+# clears MEMORY_CHECK for the revisions, which take its job count.
 MEMORY_CHECK ?= check-memory
 
 check-memory:
@@ -305,7 +310,7 @@ SIGNOFF_SUMMARY = python3 scripts/signoff_summary.py --pending signoff/pending $
 signoff: check-memory
 	@rm -f $(addprefix $(BUILD)/,$(SIGNOFF_RESULTS)) $(addprefix $(REVB)/,$(SIGNOFF_RESULTS))
 	@mkdir -p build; $(call stage_time,start,make-signoff)
-	-$(MAKE) --no-print-directory signoff-run-reva MEMORY_CHECK= && $(MAKE) --no-print-directory signoff-run-revb MEMORY_CHECK=
+	-$(MAKE) --no-print-directory signoff-run-reva MEMORY_CHECK= SIGNOFF_JOBS=$(SIGNOFF_JOBS) && $(MAKE) --no-print-directory signoff-run-revb MEMORY_CHECK= SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 	@$(call stage_time,end,make-signoff)
 	@python3 scripts/stage_times.py $(STAGE_TIMES)
 	@$(SIGNOFF_SUMMARY) --revision A=$(BUILD) --revision B=$(REVB)

@@ -160,7 +160,7 @@ The following table gives the make targets.
 | `make stitch cts route detail eco eco-slew eco-hold final` | scan chains, clock trees, global and detailed routing, the ECO stage, ECO round 2 (slew on the new wires), ECO round 3 (setup and hold by threshold swaps), final views |
 | `make views`, `make revb`, `make views-revb` | hand-off views of rev A, the rev B ECO (`build/talus_revb/`), its views |
 | `make gds` | `build/talus/final.gds` |
-| `make signoff` | `make check-memory` (RAM and swap for `SIGNOFF_JOBS`), then every stage to GDS, `signoff run` and the own checks for rev A (`make signoff-reva`), then the same for rev B (`make signoff-revb`, own checks `make own-checks-revb`), then a summary of both verdicts and the own checks against signoff/pending |
+| `make signoff` | `make check-memory` (RAM and swap for `SIGNOFF_JOBS`, by default 2 or 1, the larger that the machine holds), then every stage to GDS, `signoff run` and the own checks for rev A (`make signoff-reva`), then the same for rev B (`make signoff-revb`, own checks `make own-checks-revb`), then a summary of both verdicts and the own checks against signoff/pending |
 
 Each stage saves its database and reruns only when the content of its inputs
 changes. `FLOW_THREADS` (8) and `ROUTE_THREADS` (12) are fixed so that runs
@@ -188,19 +188,29 @@ the ECO stage took 38 min and ECO round 2 10 min 47 s, but rev A built on it
 failed the sign-off (see Status), so the flow keeps the reroute of every
 wire.
 
+`make signoff` runs `signoff run` at `-j 2` on a machine with 60 GiB of RAM
+and swap together and at `-j 1` on one with 43 GiB, and fails ahead of the
+first stage on one with less, or with under 40 GiB of RAM for the detailed
+routes (`make check-memory`, scripts/check_memory.py, which prints the swap
+file to add). `SIGNOFF_JOBS=N` on the command line sets the count, and the
+check then holds the machine to it. The figures are the largest seen:
+`signoff` itself at 26 GB (run 16, `-j 3`), one Yosys process of its `rtl`
+check at 16.5 GB (run 16), counted once for each job, and the ECO stage's
+detailed route at 39.5 GB (run 27). So a 48 GB machine without swap runs
+the sign-off at `-j 1`, and with a swap file of 13 GB or more at `-j 2`.
+Without swap, run 16's sign-off was killed for memory at `-j 6` and `-j 3`.
 The full `signoff run` took 1 h 28 min for rev A and 1 h 59 min for rev B
 on run 17, and 1 h 36 min for rev A on run 27, each at `-j 2` with the
-machine to itself and a 40 GB swap file added. On
-run 16 it was killed for memory at `-j 6` and `-j 3` without swap, when
-`signoff` itself had grown to 19 to 26 GB beside the `rtl` check's Yosys
-processes of up to 17 GB each. The router and the sign-off run need the
-machine to themselves, so `make signoff` from an empty build folder takes
-about 9 h 30 min. In the clean clone of runs 18 to 20 the routers ran slower
-on the same thread count (detailed routing 1 h 36 min, the ECO stage
-1 h 58 min, ECO round 2 1 h 48 min, the rev B ECO's first stage 1 h 45 min),
-rev A's `signoff run` took 1 h 46 min and rev B's 1 h 29 min, and both
-revisions together took about 11 h 20 min. No `make signoff` has yet run
-in one piece from a clean clone.
+machine to itself and a 40 GB swap file added. No sign-off run at `-j 1`
+is recorded, so its time and peak memory are not known. The router and the
+sign-off run need the machine to themselves, so `make signoff` from an
+empty build folder takes about 9 h 30 min at `-j 2`, and longer at `-j 1`.
+In the clean clone of runs 18 to 20 the routers ran slower on the same
+thread count (detailed routing 1 h 36 min, the ECO stage 1 h 58 min, ECO
+round 2 1 h 48 min, the rev B ECO's first stage 1 h 45 min), rev A's
+`signoff run` took 1 h 46 min and rev B's 1 h 29 min, and both revisions
+together took about 11 h 20 min. No `make signoff` has yet run in one piece
+from a clean clone.
 
 ## Test
 
