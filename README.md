@@ -222,18 +222,13 @@ It runs `signoff run signoff/talus.toml --only lock,design,bench,coverage,mutant
 beside the flow through placement (`make flow-ci`), then
 `signoff run --early` on the placed database and the floorplan check
 (`scripts/check_floorplan.tcl`), and prints a line of passed and failed
-steps. On a clean clone of commit `947ea94`, with an empty HOME and the
-machine to itself, it printed "4 passed, 0 failed" after 11 min 55 s on this
-15-core machine. On `8da979f` (the present RTL and flow), with an empty HOME
-and beside run 26's detailed route at 12 threads, it printed "4 passed,
-0 failed" after 27 min 45 s, on `9ba4495`, beside run 26's ECO round 2,
-after 26 min 12 s, on `3b32859` (the flow change of `flow/routed.tcl`),
-beside run 26's sign-off, after 22 min 7 s, on `0080253` (the port register
-balance of the ECO stages), beside run 27's ECO stage, after 25 min 31 s,
-on `7b28ad1`, beside run 27's ECO stage, after 27 min 28 s, and on
-`69557df` (run 27's signed-off flow with its sign-off figures), with the
-machine to itself but for a floorplan picture, after 13 min 9 s. On `29c68cf`, beside the ECO route of run 23c, it took
-15 min 15 s.
+steps. On a clean clone of commit `69557df` (run 27's signed-off flow), with
+an empty HOME and the machine to itself but for a floorplan picture, it
+printed "4 passed, 0 failed" after 13 min 9 s on this 15-core machine. On
+`a0955fd` (the sign-off job count from the machine's memory), with an empty
+HOME, on a machine of the same kind with 47.2 GiB of RAM and no swap, beside
+the rebuild's synthesis to clock tree stages, two early sign-off runs and
+a sign-off `rtl` run at `-j 1`, it printed "4 passed, 0 failed" after 32 min 26 s.
 
 ## Tools
 
