@@ -1,0 +1,61 @@
+.. ----------------------------------------------------------------------
+.. run28.rst   Run 28 of rev A: rebuilt from an empty build folder without swap
+.. ----------------------------------------------------------------------
+
+==========================================
+Run record: run 28, rev A
+==========================================
+
+1 What ran
+==========
+
+Run 28 builds rev A again from an empty build folder, by ``make gds
+views`` on commit ``3d0f5a0`` (the flow of run 27 with the sign-off job
+count taken from the machine's memory), on a machine of the same kind as
+runs 25 to 27: 15 cores, 47.2 GiB of RAM by ``/proc/meminfo`` and no swap.
+It started at 20:13 UTC on 2026-12-27. Its memory was read every 30 s
+(available memory and the three largest processes). CI of a clean clone and
+three sign-off runs (section 4) shared the machine with it up to 20:55.
+
+2 Figures by stage
+==================
+
+Setup is at the slow corner and hold at the fast corner, from the stage
+reports of run 28, against run 26 (runs/run26.rst, section 2), whose
+synthesis to detailed routing run 27 carried on.
+
+============  ========  =======  =============  ===========  ==========================================
+Stage         Setup ps  Hold ps  Run 26         Time         Other
+============  ========  =======  =============  ===========  ==========================================
+Synthesis     \-        \-       \-             6 min 44 s   beside CI
+Placement     +10.0     \-       +10.0          18 min 31 s  54,654 logic cells, 15.1% SLVT
+Tree          -60.9     +4.9     -60.9, +4.9    12 min 47 s  1,617 clock and 5,098 hold buffers
+Global route  -170.3    -33.0    -170.3, -33.0  \-           before repair, no overflow
+Global route  -5.3      +5.0     -5.3, +5.0     29 min 4 s   after repair, TNS -15.2 ps (run 26: -15.2)
+============  ========  =======  =============  ===========  ==========================================
+
+3 Memory without swap
+=====================
+
+The least available memory from synthesis to global routing was 11.5 GiB,
+at 20:42 UTC, with CI and the ``rtl`` run of section 4 beside the
+placement.
+
+4 Sign-off runs beside it
+=========================
+
+The sign-off's ``rtl`` check was run alone at ``-j 1`` (``signoff run
+signoff/talus.toml --only rtl -j 1``) on a copy of the repository whose
+final database was run 28's scan database (``4_scan.odb``, scan flops in
+place and no chains stitched), to read its memory where no swap is added.
+It passed (6 of 6 items, compared with scan_en and scan_mode at 0) in
+1,718 s. The sum of the resident memory of its processes, read every 5 s,
+peaked at 31.2 GB: ``signoff`` at 14.5 GB beside one Yosys process of
+16.7 GB. After Yosys ended, ``signoff`` alone grew to 21.9 GB. These are
+figures of one check on a database without the tree and the route, not of
+a whole sign-off run.
+
+The rev B port budgets were tried a thirteenth time in two early runs on
+the same scan database (signoff/pending, row ``revb_port_budgets``): the
+sdc check passed 23 of 23 items with the 0.900 ns trial entry ahead of the
+limits and 22 of 23 with it in a copy of the limits file, as before.

@@ -94,7 +94,19 @@ On the RTL before the change, a clean clone with an empty build folder built
 both revisions again in runs 18 to 20, with every database, netlist and
 committed view equal to those signed off (the GDS and SPEF files but for
 their dates), and `signoff` gave the same verdicts there (rev A on 1df805f,
-rev B on f1546b0). Run 27 has not been rebuilt in a clean clone.
+rev B on f1546b0). Run 28 (runs/run28.rst) builds rev A again from an
+empty build folder on commit 3d0f5a0, on a machine with 47.2 GiB of RAM and
+no swap: its placement, clock tree and global routing gave run 26's figures
+to the tenth of a picosecond (+10.0 ps; -60.9 and +4.9 ps; -5.3 and +5.0 ps,
+no overflow). Its detailed route, ECO stages and views had not ended when
+this was written, so run 27 has not yet been rebuilt in full.
+
+On such a machine `make signoff` runs the sign-off at `-j 1` (its memory
+check asks 43 GiB; see Build). It builds rev B on the present RTL, while
+views/revb and the rev B rows of runs/signoff.csv are run 17B's, of the RTL
+before the change, and its rebuilt and record checks compare the new build
+with those; so no passing rev B verdict can be claimed for a clean checkout
+until rev B has been laid out and signed off on this RTL.
 
 The design is not signed off by the project's own definition while
 `check_clocks` misses its 30 ps, because that definition asks the own checks
