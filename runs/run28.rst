@@ -10,8 +10,9 @@ Run record: run 28, rev A
 ==========
 
 Run 28 builds rev A again from an empty build folder, by ``make gds
-views`` on commit ``3d0f5a0`` (the flow of run 27 with the sign-off job
-count taken from the machine's memory), on a machine of the same kind as
+views`` started on commit ``b5a746e`` (the flow of run 27; the commits
+after it up to this record change the memory check, the pending list and
+documents, none of the stages' inputs), on a machine of the same kind as
 runs 25 to 27: 15 cores, 47.2 GiB of RAM by ``/proc/meminfo`` and no swap.
 It started at 20:13 UTC on 2026-12-27. Its memory was read every 30 s
 (available memory and the three largest processes). CI of a clean clone and

@@ -176,7 +176,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                  3 and final                                                           hold swaps)
 27e  76543b2     sign-off     +9.3     0        +2.0      \-        0      9,161 um2   run27.rst (SIGNOFF PASS,
                                                                                        29 passed; 1 h 36 min)
-28   3d0f5a0     global       -5.3     -15      +5.0      0         \-     \-          run28.rst (rebuilt from an
+28   b5a746e     global       -5.3     -15      +5.0      0         \-     \-          run28.rst (rebuilt from an
                  route                                                                 empty folder, no swap; equal
                                                                                        to run 26)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -95,7 +95,7 @@ both revisions again in runs 18 to 20, with every database, netlist and
 committed view equal to those signed off (the GDS and SPEF files but for
 their dates), and `signoff` gave the same verdicts there (rev A on 1df805f,
 rev B on f1546b0). Run 28 (runs/run28.rst) builds rev A again from an
-empty build folder on commit 3d0f5a0, on a machine with 47.2 GiB of RAM and
+empty build folder on commit b5a746e (run 27's flow), on a machine with 47.2 GiB of RAM and
 no swap: its placement, clock tree and global routing gave run 26's figures
 to the tenth of a picosecond (+10.0 ps; -60.9 and +4.9 ps; -5.3 and +5.0 ps,
 no overflow). Its detailed route, ECO stages and views had not ended when
