@@ -25,22 +25,37 @@ Setup is at the slow corner and hold at the fast corner, from the stage
 reports of run 28, against run 26 (runs/run26.rst, section 2), whose
 synthesis to detailed routing run 27 carried on.
 
-============  ========  =======  =============  ===========  ==========================================
-Stage         Setup ps  Hold ps  Run 26         Time         Other
-============  ========  =======  =============  ===========  ==========================================
-Synthesis     \-        \-       \-             6 min 44 s   beside CI
-Placement     +10.0     \-       +10.0          18 min 31 s  54,654 logic cells, 15.1% SLVT
-Tree          -60.9     +4.9     -60.9, +4.9    12 min 47 s  1,617 clock and 5,098 hold buffers
-Global route  -170.3    -33.0    -170.3, -33.0  \-           before repair, no overflow
-Global route  -5.3      +5.0     -5.3, +5.0     29 min 4 s   after repair, TNS -15.2 ps (run 26: -15.2)
-============  ========  =======  =============  ===========  ==========================================
+==============  ========  =======  =============  ===========  ==========================================
+Stage           Setup ps  Hold ps  Run 26         Time         Other
+==============  ========  =======  =============  ===========  ==========================================
+Synthesis       \-        \-       \-             6 min 44 s   beside CI
+Placement       +10.0     \-       +10.0          18 min 31 s  54,654 logic cells, 15.1% SLVT
+Tree            -60.9     +4.9     -60.9, +4.9    12 min 47 s  1,617 clock and 5,098 hold buffers
+Global route    -170.3    -33.0    -170.3, -33.0  \-           before repair, no overflow
+Global route    -5.3      +5.0     -5.3, +5.0     29 min 4 s   after repair, TNS -15.2 ps (run 26: -15.2)
+Detailed route  \-        \-       \-             3 h 46 min   0 router markers after the 6th iteration,
+                                                               936,324 um of wire (run 26: 938,286 um)
+==============  ========  =======  =============  ===========  ==========================================
+
+The detailed route ran from 21:25 to 01:12 UTC, 3 h 38 min of it in the
+router at 12 threads (40 h 49 min of processor time), against 1 h 58 min in
+run 26. It left 23,836 router markers after the first pass, then 3,330,
+1,857, 59, 11, 11 and 0 after the 6th iteration. Its wire is 1,962 um
+(0.2%) shorter than run 26's, so from the detailed route on run 28 is not
+a copy of runs 26 and 27, although every stage before it gave their
+figures. Why the router took another route from the same global routing
+database at the same thread count was not found. The machine is another
+of the same kind (its processors read as 2.0 GHz Xeon); those of run 26's
+machine were not recorded.
 
 3 Memory without swap
 =====================
 
 The least available memory from synthesis to global routing was 11.5 GiB,
 at 20:42 UTC, with CI and the ``rtl`` run of section 4 beside the
-placement.
+placement. In the detailed route it was 12.3 GiB (23:15 UTC), with the
+router's process at 34.2 GB; the router's own peak was 35,138.6 MB. No
+process was killed for memory.
 
 4 Sign-off runs beside it
 =========================
@@ -60,3 +75,12 @@ The rev B port budgets were tried a thirteenth time in two early runs on
 the same scan database (signoff/pending, row ``revb_port_budgets``): the
 sdc check passed 23 of 23 items with the 0.900 ns trial entry ahead of the
 limits and 22 of 23 with it in a copy of the limits file, as before.
+
+5 Not run
+=========
+
+The ECO stage started at 01:12 UTC on 2026-12-28 on this detailed route.
+When this record was last written it had not ended, and ECO rounds 2 and
+3, the final stage, the views, the rev B ECO and ``make signoff`` at
+``-j 1`` had not run, so a whole sign-off at ``-j 1`` without swap, its time and its
+peak memory are not known, and run 27 has not been rebuilt.

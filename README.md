@@ -98,8 +98,10 @@ rev B on f1546b0). Run 28 (runs/run28.rst) builds rev A again from an
 empty build folder on commit b5a746e (run 27's flow), on a machine with 47.2 GiB of RAM and
 no swap: its placement, clock tree and global routing gave run 26's figures
 to the tenth of a picosecond (+10.0 ps; -60.9 and +4.9 ps; -5.3 and +5.0 ps,
-no overflow). Its detailed route, ECO stages and views had not ended when
-this was written, so run 27 has not yet been rebuilt in full.
+no overflow). Its detailed route ended with 0 router markers, but with
+936,324 um of wire against run 26's 938,286 um, so its later stages are not
+a copy of run 27's; its ECO stage started at 01:12 UTC on 2026-12-28 and had
+not ended at this commit. Run 27 has not been rebuilt in a clean clone.
 
 On such a machine `make signoff` runs the sign-off at `-j 1` (its memory
 check asks 43 GiB; see Build). It builds rev B on the present RTL, while
@@ -195,6 +197,10 @@ or other work, and ECO round 3, the final stage and the views 2, 3 and
 copied its database in 3 min, and ECO round 3, the final stage and the
 views took 12, 4 and 4 min. The rev B ECO (`make revb`) takes 1 h 24 min
 (1 h 17 min of it the detailed route, peak 36.4 GB), and its views 4 min.
+In run 28, on another machine of the same kind without swap, synthesis to
+global routing took 1 h 13 min (beside CI and sign-off runs for 42 min of
+it) and detailed routing 3 h 46 min at the same 12 threads (peak
+35.1 GB).
 With the route of the touched nets of run 24 (branch `eco-touched-route`),
 the ECO stage took 38 min and ECO round 2 10 min 47 s, but rev A built on it
 failed the sign-off (see Status), so the flow keeps the reroute of every
