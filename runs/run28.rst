@@ -34,19 +34,21 @@ Tree            -60.9     +4.9     -60.9, +4.9    12 min 47 s  1,617 clock and 5
 Global route    -170.3    -33.0    -170.3, -33.0  \-           before repair, no overflow
 Global route    -5.3      +5.0     -5.3, +5.0     29 min 4 s   after repair, TNS -15.2 ps (run 26: -15.2)
 Detailed route  \-        \-       \-             3 h 46 min   0 router markers after the 6th iteration,
-                                                               936,324 um of wire (run 26: 938,286 um)
+                                                               938,286 um after the first pass (run 26's
+                                                               figure), 936,324 um at the end
 ==============  ========  =======  =============  ===========  ==========================================
 
 The detailed route ran from 21:25 to 01:12 UTC, 3 h 38 min of it in the
 router at 12 threads (40 h 49 min of processor time), against 1 h 58 min in
 run 26. It left 23,836 router markers after the first pass, then 3,330,
-1,857, 59, 11, 11 and 0 after the 6th iteration. Its wire is 1,962 um
-(0.2%) shorter than run 26's, so from the detailed route on run 28 is not
-a copy of runs 26 and 27, although every stage before it gave their
-figures. Why the router took another route from the same global routing
-database at the same thread count was not found. The machine is another
-of the same kind (its processors read as 2.0 GHz Xeon); those of run 26's
-machine were not recorded.
+1,857, 59, 11, 11 and 0 after the 6th iteration. The 938,286 um that run
+26's record gives is the router's wire length after its first pass, which
+run 28's router printed too. Run 26's database is no longer on hand, so the
+two routes were not compared file by file; the ECO stage's reading of run
+28's routed database (section 5) equals start 27e's of run 26's on every
+figure. The machine is another of the same kind (its processors read as
+2.0 GHz Xeon); those of run 26's machine were not recorded, and why the
+route took longer was not found.
 
 3 Memory without swap
 =====================
@@ -76,11 +78,19 @@ the same scan database (signoff/pending, row ``revb_port_budgets``): the
 sdc check passed 23 of 23 items with the 0.900 ns trial entry ahead of the
 limits and 22 of 23 with it in a copy of the limits file, as before.
 
-5 Not run
-=========
+5 ECO stage
+===========
 
 The ECO stage started at 01:12 UTC on 2026-12-28 on this detailed route.
-When this record was last written it had not ended, and ECO rounds 2 and
-3, the final stage, the views, the rev B ECO and ``make signoff`` at
-``-j 1`` had not run, so a whole sign-off at ``-j 1`` without swap, its time and its
-peak memory are not known, and run 27 has not been rebuilt.
+Its reading of the routed database on its own extraction
+(``9_eco_summary.txt``) is that of run 27's starts on run 26's route
+(runs/run27.rst, sections 4 and 7): -21.4 ps of setup, TNS -120.0 ps,
+-4.5 ps of hold, 5 slew and capacitance misses and the worst port register,
+the tail of scan chain 11, at -64.2 ps. As in start 27e, its 50 SLVT swaps
+left -6.8 ps and its 2 hold swaps were kept, and it balanced the same six
+chain ends and gave the same 11 capture clock pins a buffer of their own.
+When this record was last written the stage was in its route, and ECO
+rounds 2 and 3, the final stage, the views, the rev B ECO and ``make
+signoff`` at ``-j 1`` had not run, so a whole sign-off at ``-j 1`` without
+swap, its time and its peak memory are not known, and run 27 has not been
+rebuilt.

@@ -179,7 +179,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 28   b5a746e     global       -5.3     -15      +5.0      0         \-     \-          run28.rst (rebuilt from an
                  route                                                                 empty folder, no swap; equal
                                                                                        to run 26)
-28   b5a746e     detailed     \-       \-       \-        \-        0      \-          run28.rst (3 h 46 min, 936,324
-                 route                                                                 um of wire against 938,286
-                                                                                       in run 26)
+28   b5a746e     ECO,         -21.4    -120     -4.5      \-        0      \-          run28.rst (detailed route
+                 extracted                                                             3 h 46 min; equal to run
+                                                                                       27's reading of run 26's)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

@@ -98,10 +98,11 @@ rev B on f1546b0). Run 28 (runs/run28.rst) builds rev A again from an
 empty build folder on commit b5a746e (run 27's flow), on a machine with 47.2 GiB of RAM and
 no swap: its placement, clock tree and global routing gave run 26's figures
 to the tenth of a picosecond (+10.0 ps; -60.9 and +4.9 ps; -5.3 and +5.0 ps,
-no overflow). Its detailed route ended with 0 router markers, but with
-936,324 um of wire against run 26's 938,286 um, so its later stages are not
-a copy of run 27's; its ECO stage started at 01:12 UTC on 2026-12-28 and had
-not ended at this commit. Run 27 has not been rebuilt in a clean clone.
+no overflow). Its detailed route ended with 0 router markers, and the ECO
+stage's reading of it equals that of run 27's starts on run 26's route
+(-21.4 ps of setup, TNS -120.0 ps, -4.5 ps of hold, the worst port register
+at -64.2 ps). The ECO stage was in its route at this commit, so run 27 has
+not yet been rebuilt in full.
 
 On such a machine `make signoff` runs the sign-off at `-j 1` (its memory
 check asks 43 GiB; see Build). It builds rev B on the present RTL, while
