@@ -247,7 +247,8 @@ printed "4 passed, 0 failed" after 13 min 9 s on this 15-core machine. On
 `a0955fd` (the sign-off job count from the machine's memory), with an empty
 HOME, on a machine of the same kind with 47.2 GiB of RAM and no swap, beside
 the rebuild's synthesis to clock tree stages, two early sign-off runs and
-a sign-off `rtl` run at `-j 1`, it printed "4 passed, 0 failed" after 32 min 26 s.
+a sign-off `rtl` run at `-j 1`, it printed "4 passed, 0 failed" after 32 min 26 s,
+and on `faeb483`, the same way beside run 28's ECO stage, after 38 min 15 s.
 
 ## Tools
 
