@@ -128,7 +128,7 @@ The open rows of signoff/pending are listed below.
 |---|---|---|
 | `check_clocks` | clk port registers within 46.8 ps (slow) and 36.6 ps (fast) of the mean in run 27, 38.4 and 33.6 ps in run 17B, against 30 ps | in runs 14 to 17, wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5); which registers set run 27's figures was not read |
 | `eco_incremental_route` | the ECO stages route every signal wire again; run 24's route of the touched nets (other nets held as special nets in a worker session, branch `eco-touched-route`) ended with 0 router markers in 38 min, but rev A built on it failed `signoff`: routing 869 markers, drc 293 errors (run 24, 91230a8) | the router does not keep the corner, end-of-line and spacing rules against the held special wires; every routing marker pairs a net that the route took up with another (runs/run24.rst, section 6) |
-| `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in thirteen tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
+| `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in fourteen tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
 | `slow_core_invalidate` | after a fabric reset, INVALIDATE reads 0 while a further walk is pending with the core clock slower than about 267 MHz, and a start written just after a read of 0 can be ignored, seen from about 385 MHz down; the wait of the integration notes, section 10.1, applies after every fabric reset at every clock ratio | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the RTL is not changed for it |
 
 Release 1.0 is not marked. Rev B has no layout of the present RTL, the rows
