@@ -58,13 +58,13 @@ summary $report "routed database, extracted"
 set markers_before [eco_route::marker_count $reports_dir/8_route_drc.rpt]
 set markers_after  $markers_before
 
-# Port registers beyond the balance limit (flow/eco_ports.tcl)
-set ports_worst [eco_ports::worst [eco_ports::offsets [eco_ports::registers]]]
+# Port registers beyond their balance limits (flow/eco_ports.tcl)
+set ports_beyond [eco_ports::beyond [eco_ports::offsets [eco_ports::registers]]]
 
 # A database that meets timing, the electrical limits and the port
 # register balance is copied as it is
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-    && [electrical_violations] == 0 && $ports_worst <= $eco_ports::limit_ps} {
+    && [electrical_violations] == 0 && $ports_beyond == 0} {
     file copy -force $build_dir/8_route.odb $build_dir/9_eco.odb
     file mtime $build_dir/9_eco.odb [clock seconds]
     puts $report "the routed database meets timing and is copied unchanged"
@@ -294,13 +294,15 @@ set added   0
 set removed 0
 set resized 0
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-    || [electrical_violations] > 0 || $ports_worst > $eco_ports::limit_ps} {
+    || [electrical_violations] > 0 || $ports_beyond > 0} {
     eco_begin
 
-    # The port registers are balanced first and the capture clocks of the
+    # The port registers are balanced first, by the size of their late
+    # leaves' buffers and then one by one, and the capture clocks of the
     # setup paths that the swaps left under 5 ps are delayed where the
     # launched paths allow (flow/eco_skew.tcl), so that the repair below
     # times every path on the clock arrivals that it will have
+    eco_ports::resize_leaves $report
     lassign [eco_ports::balance $report] port_buffers ports_moved
     set skew_buffers [eco_skew::apply $report]
     flush $report

@@ -16,15 +16,21 @@
 # Each clock pin that captures a setup path under eco_skew::margin_ps gets
 # one buffer when every path launched behind that pin keeps at least
 # eco_skew::headroom_ps of setup slack, and when no port register behind it
-# would pass eco_skew::port_limit_ps after the shift (flow/eco_ports.tcl
-# holds them to the mean). Hold is left to the repair that follows in the
-# same round. At most eco_skew::most pins are taken, worst first.
+# would pass its limit after the shift: eco_skew::port_limit_ps for the
+# ends of the scan chains, and eco_skew::func_limit_ps, the architecture
+# plan's 30 ps, for the registers of the functional ports. On run 28's
+# routed database a limit of 25 ps, as flow/eco_ports.tcl balances them,
+# left out the line queue's free_count[2] and [3] (+4.7 and +4.9 ps),
+# whose buffers ended the paths from bundle_ready in run 27. Hold is left
+# to the repair that follows in the same round. At most eco_skew::most pins
+# are taken, worst first.
 
 namespace eval eco_skew {
     variable margin_ps     5.0
     variable headroom_ps   60.0
     variable shift_ps      25.0
     variable port_limit_ps 45.0
+    variable func_limit_ps 30.0
     variable most          20
     variable buffer        BUFx4_ASAP7_75t_L
     variable count         0
@@ -68,6 +74,7 @@ proc eco_skew::apply {report} {
     variable headroom_ps
     variable shift_ps
     variable port_limit_ps
+    variable func_limit_ps
     variable most
     variable buffer
     variable count
@@ -92,11 +99,15 @@ proc eco_skew::apply {report} {
         return {}
     }
 
-    # Port registers' offsets at the slow corner, in ps
+    # Port registers' later offsets of the two corners and their limits,
+    # in ps; the shift is judged at the slow corner, where it is largest
     set offsets [dict create]
+    set limits  [dict create]
     foreach entry [eco_ports::offsets [eco_ports::registers]] {
-        lassign $entry slow fast pin
-        dict set offsets [get_full_name [$pin instance]] [sta::time_sta_ui $slow]
+        lassign $entry slow fast pin role
+        set name [get_full_name [$pin instance]]
+        dict set offsets $name [sta::time_sta_ui [expr {max($slow, $fast)}]]
+        dict set limits  $name [expr {$role eq "func" ? $func_limit_ps : $port_limit_ps}]
     }
 
     # Decisions first, on one timing state, then the buffers
@@ -109,7 +120,7 @@ proc eco_skew::apply {report} {
             set reason [format "launched paths at %.1f ps" $slack]
         }
         foreach name $names {
-            if {[dict exists $offsets $name] && [dict get $offsets $name] + $shift_ps > $port_limit_ps} {
+            if {[dict exists $offsets $name] && [dict get $offsets $name] + $shift_ps > [dict get $limits $name]} {
                 set reason [format "port register %s at %+.1f ps" $name [dict get $offsets $name]]
             }
         }

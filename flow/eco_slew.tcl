@@ -2,8 +2,8 @@
 # eco_slew.tcl   Electrical repair on the ECO's new wires (ECO round 2)
 # ----------------------------------------------------------------------
 
-# The round also runs when a port register is beyond 55 ps of the mean and
-# balances the port registers again (flow/eco_ports.tcl); when it runs, it
+# The round also runs when a port register is beyond 55 ps of the mean, or
+# a functional one beyond 30 ps, and balances the port registers again (flow/eco_ports.tcl); when it runs, it
 # delays the capture clocks of setup paths under 5 ps as the ECO stage does
 # (flow/eco_skew.tcl). It copies its input and that input's extraction
 # unchanged when neither a slew or capacitance miss nor a port register
@@ -47,11 +47,14 @@ source flow/eco_ports.tcl
 source flow/eco_skew.tcl
 source flow/routed.tcl
 
-# The ECO stage balanced the port registers to 50 ps of the mean (flow/
-# eco_ports.tcl) and its route laid every clock wire again. This round is
-# also run when that route has taken a port register beyond 55 ps, 3.8 ps
-# inside the 58.8 ps bar, and balances again to that limit.
-set eco_ports::limit_ps 55.0
+# The ECO stage balanced the port registers to 50 ps of the mean, and the
+# functional ones to 25 ps (flow/eco_ports.tcl), and its route laid every
+# clock wire again. This round is also run when that route has taken a
+# port register beyond 55 ps, 3.8 ps inside the 58.8 ps bar, or a
+# functional one beyond the plan's 30 ps, and balances again to those
+# limits.
+set eco_ports::limit_ps      55.0
+set eco_ports::func_limit_ps 30.0
 
 set scope [expr {[info exists ::env(ECO_SLEW_SCOPE)] ? $::env(ECO_SLEW_SCOPE) : "all"}]
 if {$scope eq "touched"} {
@@ -101,13 +104,14 @@ extract $input $before_spef
 load_routed $input flow/talus_func.sdc $before_spef
 summary $report "ECO database, extracted"
 
-set ports_worst [eco_ports::worst [eco_ports::offsets [eco_ports::registers]]]
+set ports_beyond [eco_ports::beyond [eco_ports::offsets [eco_ports::registers]]]
 
-if {[electrical_violations] == 0 && $ports_worst <= $eco_ports::limit_ps} {
+if {[electrical_violations] == 0 && $ports_beyond == 0} {
     file copy -force $input $output
     file copy -force $before_spef $after_spef
     file mtime $output [clock seconds]
-    puts $report "no slew or capacitance miss and no port register beyond $eco_ports::limit_ps ps:\
+    puts $report "no slew or capacitance miss and no port register beyond $eco_ports::limit_ps ps\
+                  (functional ones $eco_ports::func_limit_ps ps):\
                   the ECO database and its extraction are copied unchanged"
     close $report
     puts [exec cat $reports_dir/9_eco_slew_summary.txt]
@@ -120,6 +124,7 @@ puts $report $misses
 
 eco_begin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+eco_ports::resize_leaves $report
 eco_ports::balance $report
 eco_skew::apply $report
 

@@ -101,8 +101,23 @@ to the tenth of a picosecond (+10.0 ps; -60.9 and +4.9 ps; -5.3 and +5.0 ps,
 no overflow). Its detailed route ended with 0 router markers, and the ECO
 stage's reading of it equals that of run 27's starts on run 26's route
 (-21.4 ps of setup, TNS -120.0 ps, -4.5 ps of hold, the worst port register
-at -64.2 ps). The ECO stage was in its route at this commit, so run 27 has
-not yet been rebuilt in full.
+at -64.2 ps). That ECO stage was stopped in its route, so run 27 has not
+been rebuilt in full.
+
+The registers that set run 27's `check_clocks` figures were read on run
+28's extracted route, which is run 26's: every functional port register
+beyond 30 ps hangs on a leaf of the clock tree stage's own late-register
+buffers (`clkbuf_port_late*`, BUFx4), which that stage judges on placement
+wires; the routed wires put them up to 47.8 ps late at SS (the fetch
+queue's entry 0 and the redirect target registers) and 36.5 ps late at FF
+(free-running refill registers). From this commit the ECO stages resize
+those buffers on the extracted wires, move up what is still late, and hold
+the functional port registers to 25 ps, with the plan's 30 ps as the limit
+for a skew buffer behind them (`flow/eco_ports.tcl`, `flow/eco_skew.tcl`).
+Run 29, the ECO stages of this flow on run 28's route, started at 03:49 UTC
+on 2026-12-28; until it is signed off, rev A's figures, views/reva and the
+rev A rows of runs/signoff.csv are run 27's, made by the ECO stages before
+this change.
 
 On such a machine `make signoff` runs the sign-off at `-j 1` (its memory
 check asks 43 GiB; see Build). It builds rev B on the present RTL, while
@@ -126,7 +141,7 @@ The open rows of signoff/pending are listed below.
 
 | Row | Figure | Cause |
 |---|---|---|
-| `check_clocks` | clk port registers within 46.8 ps (slow) and 36.6 ps (fast) of the mean in run 27, 38.4 and 33.6 ps in run 17B, against 30 ps | in runs 14 to 17, wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5); which registers set run 27's figures was not read |
+| `check_clocks` | clk port registers within 46.8 ps (slow) and 36.6 ps (fast) of the mean in run 27, 38.4 and 33.6 ps in run 17B, against 30 ps | in runs 14 to 17, wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5); in run 27, the clock tree stage's late-register buffers, judged on placement wires (see Status); the ECO stages that resize them have not yet given a signed-off layout |
 | `eco_incremental_route` | the ECO stages route every signal wire again; run 24's route of the touched nets (other nets held as special nets in a worker session, branch `eco-touched-route`) ended with 0 router markers in 38 min, but rev A built on it failed `signoff`: routing 869 markers, drc 293 errors (run 24, 91230a8) | the router does not keep the corner, end-of-line and spacing rules against the held special wires; every routing marker pairs a net that the route took up with another (runs/run24.rst, section 6) |
 | `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in fourteen tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
 | `slow_core_invalidate` | after a fabric reset, INVALIDATE reads 0 while a further walk is pending with the core clock slower than about 267 MHz, and a start written just after a read of 0 can be ignored, seen from about 385 MHz down; the wait of the integration notes, section 10.1, applies after every fabric reset at every clock ratio | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the RTL is not changed for it |
