@@ -89,8 +89,41 @@ Its reading of the routed database on its own extraction
 the tail of scan chain 11, at -64.2 ps. As in start 27e, its 50 SLVT swaps
 left -6.8 ps and its 2 hold swaps were kept, and it balanced the same six
 chain ends and gave the same 11 capture clock pins a buffer of their own.
-When this record was last written the stage was in its route, and ECO
-rounds 2 and 3, the final stage, the views, the rev B ECO and ``make
-signoff`` at ``-j 1`` had not run, so a whole sign-off at ``-j 1`` without
-swap, its time and its peak memory are not known, and run 27 has not been
-rebuilt.
+The stage was in its route when the session that ran it ended. It was run
+again from its start on 2026-12-28 (02:31 UTC, same inputs) and stopped at
+03:49 UTC, in the route's first iteration, when the ECO stages were changed
+for the port-register spread (run 29, runs/run29.rst). ECO rounds 2 and 3,
+the final stage and the views of run 28 did not run, so run 27 has not been
+rebuilt in full.
+
+6 Port registers on the routed database
+=======================================
+
+The clock arrivals of the functional port registers (those of
+``check_clocks``) were read on run 28's routed database with the ECO
+stage's extraction (``9_eco_before.spef``), in a session of their own,
+against the mean arrival of the 9,350 registers: 406.9 ps at SS and
+262.9 ps at FF. The 917 registers spread from -32.0 to +47.8 ps at SS and
+from -14.8 to +36.5 ps at FF. Every one beyond 30 ps hung on a leaf driven
+by one of the clock tree stage's late-register buffers
+(``clkbuf_port_late1`` to ``28``, BUFx4), which that stage adds to move
+late port registers up, judged on placement wires:
+
+=================================  ========================================  ==============  ================
+Net feeding the buffers            Buffers (registers)                       First input     Worst register
+=================================  ========================================  ==============  ================
+``clknet_0_clk_free_0_0``          late1 to 3 (redirect target)              -23.5/-8.5 ps   45.4 ps at SS
+fetch queue entry 0, split15       late6, 11, 12, 14 (entry 0 stored)        +12.4/+4.0 ps   47.8 ps at SS
+fetch queue entry 0, split10       late4, 5, 9, 13 (entry 0 stored)          -5.8/-6.3 ps    29.0 ps at SS
+``clknet_1_0__leaf_clk_free_1_2``  late15, 16, 18 to 28 (refill hold)        -30.8/+1.4 ps   36.5 ps at FF
+=================================  ========================================  ==============  ================
+
+The table gives the buffers whose registers pass 25 ps; late7, 8 and 10
+(under split7 and split11) stay within 22.7 ps. The first input is the
+arrival at the first buffer's input, SS/FF, from the mean.
+
+The early side is set by the realigner's position registers (-30.1 to
+-32.0 ps at SS), which the ECO stage's skew buffers move later. Run 27's
+ECO stages ran on this route (run 26's) and held the port registers only
+to 50 ps; its ``check_clocks`` figures (46.8 and 36.6 ps) lie within
+1.0 ps of this spread.
