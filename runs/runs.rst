@@ -182,4 +182,8 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 28   b5a746e     ECO,         -21.4    -120     -4.5      \-        0      \-          run28.rst (detailed route
                  extracted                                                             3 h 46 min; equal to run
                                                                                        27's reading of run 26's)
+29   30e359a     ECO, before  -6.8     \-       -4.5      \-        \-     \-          run29.rst (24 late port
+                 its route                                                             buffers to BUFx6f, 35
+                                                                                       registers moved up; 366
+                                                                                       cells added; route running)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

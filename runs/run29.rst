@@ -1,0 +1,77 @@
+.. ----------------------------------------------------------------------
+.. run29.rst   Run 29 of rev A: the ECO stages with the port-register resize on run 28's route
+.. ----------------------------------------------------------------------
+
+==========================================
+Run record: run 29, rev A
+==========================================
+
+1 What ran
+==========
+
+Run 29 is the ECO stages, the final stage and the views of commit
+``30e359a`` on run 28's detailed route (runs/run28.rst), which is run 26's,
+by ``make gds views`` in the repository's build folder, on the machine of
+run 28 (15 cores, 47.2 GiB of RAM, no swap). Synthesis to detailed routing
+were not run again: their content stamps matched. It started at 03:49 UTC
+on 2026-12-28. Against run 27's ECO stages (commit ``76543b2``), the ECO
+stages of ``30e359a``:
+
+- resize the clock tree stage's late-register buffers that drive
+  functional port registers beyond 25 ps, by the net that feeds them
+  (``eco_ports::resize_leaves``);
+- hold the functional port registers to 25 ps of the mean in the balance,
+  and the scan chain ends to 50 ps as before, and put back a register moved
+  up that comes out farther from the mean;
+- let a skew buffer take a functional port register to 30 ps at most
+  (45 ps before), judged on the later of the two corners;
+- run ECO round 2 also on a functional port register beyond 30 ps.
+
+Section 6 of runs/run28.rst gives the port-register arrivals on the routed
+database that these steps work on.
+
+2 ECO stage: port registers
+===========================
+
+The stage read the routed database as runs 27 and 28 did (-21.4 ps of
+setup, TNS -120.0 ps, -4.5 ps of hold, 5 slew and capacitance misses), and
+its 50 SLVT swaps left -6.8 ps and its two hold swaps were kept, as there.
+Its port-register steps, from ``9_eco_summary.txt``, with the offsets timed
+on the extracted wires and the moved registers without their new wires:
+
+======================================  ============  =================  ================
+Net feeding the late buffers            Buffers       Before             After resize
+======================================  ============  =================  ================
+``clknet_0_clk_free_0_0``               3 to BUFx6f   45.4 ps            25.5 ps
+fetch queue entry 0, split10            4 to BUFx6f   29.0 ps            18.5 ps
+fetch queue entry 0, split15            4 to BUFx6f   47.8 ps            38.1 ps
+``clknet_1_0__leaf_clk_free_1_2``       13 to BUFx6f  36.5 ps            29.0 ps
+======================================  ============  =================  ================
+
+The worst is over the functional port registers below each net, at either
+corner. The balance then moved the 35 fetch queue registers under split15
+up (from +35.3 to +38.4 ps at SS to +16.4 ps at SS and +5.5 ps at FF), put
+back the 35
+refill, redirect and realigner registers whose move came out 39 to 42 ps
+early, gave the realigner's three early position registers (-30 to -32 ps)
+and the tail of chain 11 a clock buffer each, and moved the five late chain
+ends up as in run 27. The skew step gave 8 capture clock pins a buffer (run
+27: 11): position[0] and [2], which had skew buffers in run 27, had the
+balance's early buffers here, and
+``u_realign.u_gate.u_icg_split407`` was left, its launched paths at
+56.8 ps against the 60 ps headroom. The stage's repair then added 33 slew
+buffers and 321 hold buffers (246 hold endpoints, worst -24.0 ps at a scan
+input): 366 cells added and 25 resized in all, 745 nets touched.
+
+3 Route and what is not known yet
+=================================
+
+The stage took up the wires of 67,651 nets and routed them again along the
+kept guides at the route stage's thread count, as in run 27. The router's
+first pass ended with 23,959 markers (run 28's detailed route: 23,836), and
+its second pass was running when this record was last written. Its process
+held up to 38.7 GB by then, against 35.1 GB in run 28's detailed route, with
+7.9 GiB of the machine's memory left. The stage's figures after the route,
+ECO rounds 2 and 3, the final stage, the views, ``check_clocks`` and the
+sign-off of this database are not known yet, so the port-register figures
+of section 2 are estimates before the route, not a result.

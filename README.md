@@ -114,10 +114,16 @@ queue's entry 0 and the redirect target registers) and 36.5 ps late at FF
 those buffers on the extracted wires, move up what is still late, and hold
 the functional port registers to 25 ps, with the plan's 30 ps as the limit
 for a skew buffer behind them (`flow/eco_ports.tcl`, `flow/eco_skew.tcl`).
-Run 29, the ECO stages of this flow on run 28's route, started at 03:49 UTC
-on 2026-12-28; until it is signed off, rev A's figures, views/reva and the
-rev A rows of runs/signoff.csv are run 27's, made by the ECO stages before
-this change.
+Run 29 (runs/run29.rst), the ECO stages of this flow on run 28's route,
+started at 03:49 UTC on 2026-12-28: before its route they gave 24 of those
+buffers BUFx6f and moved 35 fetch queue registers up; in a trial session
+of the same steps on the same database the functional port registers went
+from 47.8 ps (SS) and 36.5 ps (FF) to 24.3 and 26.5 ps, timed without the
+new wires. Its route was running at this commit, so no figure of it after
+the route is known.
+Until run 29 is signed off, rev A's figures, views/reva and the rev A rows
+of runs/signoff.csv are run 27's, made by the ECO stages before this
+change.
 
 On such a machine `make signoff` runs the sign-off at `-j 1` (its memory
 check asks 43 GiB; see Build). It builds rev B on the present RTL, while
