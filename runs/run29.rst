@@ -68,10 +68,12 @@ input): 366 cells added and 25 resized in all, 745 nets touched.
 
 The stage took up the wires of 67,651 nets and routed them again along the
 kept guides at the route stage's thread count, as in run 27. The router's
-first pass ended with 23,959 markers (run 28's detailed route: 23,836), and
-its second pass was running when this record was last written. Its process
-held up to 38.7 GB by then, against 35.1 GB in run 28's detailed route, with
-7.9 GiB of the machine's memory left. The stage's figures after the route,
-ECO rounds 2 and 3, the final stage, the views, ``check_clocks`` and the
-sign-off of this database are not known yet, so the port-register figures
-of section 2 are estimates before the route, not a result.
+passes left 23,959, 3,384, 1,895, 57, 7 and 7 markers (run 28's detailed
+route: 23,836, 3,330, 1,857, 59, 11 and 11), and its next pass was running
+at 08:14 UTC, when this record was last written, 4 h 25 min after the stage
+started. Its process held up to 39.6 GB, against 35.1 GB in run 28's
+detailed route, with 7.6 GiB of the machine's memory left at the least.
+The stage's figures after the route, ECO rounds 2 and 3, the final stage,
+the views, ``check_clocks`` and the sign-off of this database are not known
+yet, so the port-register figures of section 2 are estimates before the
+route, not a result.
