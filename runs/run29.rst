@@ -63,17 +63,47 @@ balance's early buffers here, and
 buffers and 321 hold buffers (246 hold endpoints, worst -24.0 ps at a scan
 input): 366 cells added and 25 resized in all, 745 nets touched.
 
-3 Route and what is not known yet
-=================================
+3 ECO stage after its route, and ECO round 2
+============================================
 
 The stage took up the wires of 67,651 nets and routed them again along the
 kept guides at the route stage's thread count, as in run 27. The router's
-passes left 23,959, 3,384, 1,895, 57, 7 and 7 markers (run 28's detailed
-route: 23,836, 3,330, 1,857, 59, 11 and 11), and its next pass was running
-at 08:14 UTC, when this record was last written, 4 h 25 min after the stage
-started. Its process held up to 39.6 GB, against 35.1 GB in run 28's
-detailed route, with 7.6 GiB of the machine's memory left at the least.
-The stage's figures after the route, ECO rounds 2 and 3, the final stage,
-the views, ``check_clocks`` and the sign-off of this database are not known
-yet, so the port-register figures of section 2 are estimates before the
-route, not a result.
+passes left 23,959, 3,384, 1,895, 57, 7, 7 and 0 markers (run 28's
+detailed route: 23,836, 3,330, 1,857, 59, 11, 11 and 0) in 4 h 18 min; its
+process peaked at 40.3 GB (run 28's detailed route: 35.1 GB), with 7.6 GiB
+of the machine's memory left at the least and no swap. The stage took
+4 h 35 min in all (03:49 to 08:24 UTC). From ``9_eco_summary.txt``:
+
+========================================  ===========  ===========
+Reading                                   After route  After swaps
+========================================  ===========  ===========
+Worst setup, SS                           -0.8 ps      -0.8 ps
+Worst hold, FF                            -4.1 ps      -4.1 ps
+Slew and capacitance misses               4            0
+Worst port register (chain 8's end)       48.0 ps      48.0 ps
+Router markers                            0            0
+========================================  ===========  ===========
+
+In all the stage added 366 cells, resized 25, swapped 51 to SLVT and 4 for
+hold. The worst port register is a scan chain end
+(``u_line_pair.lp_data[19]_reg``, +48.0 ps at SS), under the 50 ps of the
+chain ends. ECO round 2 read the same database on its own extraction at
++0.3 ps of setup and -4.1 ps of hold, with no slew or capacitance miss,
+no port register beyond 55 ps and no functional one beyond 30 ps, and
+copied it unchanged.
+
+The functional port registers were read on that extraction
+(``9_eco_slew_before.spef``) as in section 6 of runs/run28.rst, in a
+session of their own: the 917 registers lie from -22.8 to +29.9 ps of the
+mean at SS and from -11.0 to +27.7 ps at FF. The latest at SS are the fetch
+queue registers that the balance moved up (+16.4 ps without their new
+wires, +29.2 to +29.9 ps on them); the latest at FF are refill registers
+behind the resized buffers (+27.7 ps). This is not ``check_clocks``, which
+reads the final database.
+
+4 What is not known yet
+=======================
+
+ECO round 3, the final stage, the views, ``check_clocks`` and the sign-off
+of this database had not ended when this record was last written (08:40
+UTC).

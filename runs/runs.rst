@@ -185,5 +185,10 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
 29   30e359a     ECO, before  -6.8     \-       -4.5      \-        \-     \-          run29.rst (24 late port
                  its route                                                             buffers to BUFx6f, 35
                                                                                        registers moved up; 366
-                                                                                       cells added; route running)
+                                                                                       cells added)
+29   30e359a     ECO,         -0.8     -1       -4.1      \-        0      \-          run29.rst (route 4 h 18 min,
+                 extracted                                                             40.3 GB; functional port
+                                                                                       registers within 29.9 ps
+                                                                                       SS, 27.7 ps FF; round 2
+                                                                                       copies it)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

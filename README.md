@@ -119,8 +119,12 @@ started at 03:49 UTC on 2026-12-28: before its route they gave 24 of those
 buffers BUFx6f and moved 35 fetch queue registers up; in a trial session
 of the same steps on the same database the functional port registers went
 from 47.8 ps (SS) and 36.5 ps (FF) to 24.3 and 26.5 ps, timed without the
-new wires. Its route was running at this commit, so no figure of it after
-the route is known.
+new wires. Its ECO stage ended at 08:24 UTC (4 h 35 min, 0 router
+markers, -0.8 ps of setup and -4.1 ps of hold before ECO round 3), and on
+its extraction the functional port registers lie within 29.9 ps of the
+mean at SS and 27.7 ps at FF, read in a session of the flow's own, not yet
+by `check_clocks` on a final database; ECO round 3, the final stage and the
+views were running at this commit.
 Until run 29 is signed off, rev A's figures, views/reva and the rev A rows
 of runs/signoff.csv are run 27's, made by the ECO stages before this
 change.
