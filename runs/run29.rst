@@ -101,9 +101,32 @@ wires, +29.2 to +29.9 ps on them); the latest at FF are refill registers
 behind the resized buffers (+27.7 ps). This is not ``check_clocks``, which
 reads the final database.
 
-4 What is not known yet
+4 ECO round 3, final stage, views and check_clocks
+===================================================
+
+ECO round 3 (08:30 to 09:14 UTC, 44 min) swapped 16 cells to faster twins
+in its first setup pass, which left the worst setup at +0.3 ps (a second
+pass found no cell to swap on the 11 cells of paths under 5 ps), and made
+17 threshold swaps for hold, which took hold from -4.1 to +2.0 ps. The
+final stage (5 min 34 s) read +0.3 ps of setup and +2.0 ps of hold, no
+negative slack, 0 router violations, and the worst port register at
+48.0 ps (chain 8's end). The views took 17 s, and 1 min 55 s to 2 min 3 s
+for each corner's timing model. Against views/reva (run 27), the abstract
+is the same and the three timing models differ (1,154 to 1,283 entries).
+
+``make check-clocks`` on run 29's final database and its final SPEF
+(09:23 UTC) passes: the 917 functional port registers of clk lie within
+29.9 ps of the mean arrival at SS (-22.8 to +29.9 ps, mean 406.6 ps) and
+27.7 ps at FF (-11.0 to +27.7 ps, mean 262.6 ps), against run 27's 46.8
+and 36.6 ps; the 34 of hclk within 1.0 ps. The margin at SS is 0.1 ps, set
+by the fetch queue registers that the balance moved up.
+
+5 What is not known yet
 =======================
 
-ECO round 3, the final stage, the views, ``check_clocks`` and the sign-off
-of this database had not ended when this record was last written (08:40
-UTC).
+The sign-off of this database was started at 09:28 UTC (``make
+signoff-reva``, ``-j 1``) and had not ended when this record was last
+written. Its ``rebuilt`` check fails, as it must until views/reva holds
+run 29's views. With +0.3 ps of setup in the flow's own reading, against
++9.3 ps in run 27, whether the sign-off's slack check passes is not known.
+Rev B has not been laid out on it.

@@ -191,4 +191,7 @@ Run  Commit      Stage        WNS ps   TNS ps   Hold ps   Overflow  DRC    Cell 
                                                                                        registers within 29.9 ps
                                                                                        SS, 27.7 ps FF; round 2
                                                                                        copies it)
+29   30e359a     ECO round    +0.3     0        +2.0      \-        0      \-          run29.rst (check_clocks
+                 3 and final                                                           passes: 29.9 ps SS,
+                                                                                       27.7 ps FF; not signed off)
 ===  ==========  ===========  =======  =======  ========  ========  =====  ==========  ============================

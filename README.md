@@ -119,13 +119,12 @@ started at 03:49 UTC on 2026-12-28: before its route they gave 24 of those
 buffers BUFx6f and moved 35 fetch queue registers up; in a trial session
 of the same steps on the same database the functional port registers went
 from 47.8 ps (SS) and 36.5 ps (FF) to 24.3 and 26.5 ps, timed without the
-new wires. Its ECO stage ended at 08:24 UTC (4 h 35 min, 0 router
-markers, -0.8 ps of setup and -4.1 ps of hold before ECO round 3), and on
-its extraction the functional port registers lie within 29.9 ps of the
-mean at SS and 27.7 ps at FF, read in a session of the flow's own, not yet
-by `check_clocks` on a final database; ECO round 3, the final stage and the
-views were running at this commit.
-Until run 29 is signed off, rev A's figures, views/reva and the rev A rows
+new wires. Its ECO stages and final stage ended with 0 router markers,
++0.3 ps of setup and +2.0 ps of hold in the flow's own reading (run 27:
++9.3 and +2.0 ps), and `check_clocks` on its final database passes: the
+functional port registers lie within 29.9 ps of the mean at SS and 27.7 ps
+at FF. Its sign-off had not ended at this commit, and its `rebuilt` check
+fails until views/reva holds run 29's views. Until run 29 is signed off, rev A's figures, views/reva and the rev A rows
 of runs/signoff.csv are run 27's, made by the ECO stages before this
 change.
 
@@ -151,7 +150,7 @@ The open rows of signoff/pending are listed below.
 
 | Row | Figure | Cause |
 |---|---|---|
-| `check_clocks` | clk port registers within 46.8 ps (slow) and 36.6 ps (fast) of the mean in run 27, 38.4 and 33.6 ps in run 17B, against 30 ps | in runs 14 to 17, wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5); in run 27, the clock tree stage's late-register buffers, judged on placement wires (see Status); the ECO stages that resize them have not yet given a signed-off layout |
+| `check_clocks` | clk port registers within 46.8 ps (slow) and 36.6 ps (fast) of the mean in run 27, 38.4 and 33.6 ps in run 17B, against 30 ps; run 29, not yet signed off, passes with 29.9 and 27.7 ps | in runs 14 to 17, wire-dominated clock trunks to the north-east free-running refill registers, after three attempts (runs/closure.rst, section 2.5); in run 27, the clock tree stage's late-register buffers, judged on placement wires, which the ECO stages now resize (see Status) |
 | `eco_incremental_route` | the ECO stages route every signal wire again; run 24's route of the touched nets (other nets held as special nets in a worker session, branch `eco-touched-route`) ended with 0 router markers in 38 min, but rev A built on it failed `signoff`: routing 869 markers, drc 293 errors (run 24, 91230a8) | the router does not keep the corner, end-of-line and spacing rules against the held special wires; every routing marker pairs a net that the route took up with another (runs/run24.rst, section 6) |
 | `revb_port_budgets` | the rev B budgets (bundle 590 ps, redirect 640 ps) in signoff/talus_revb.targets.toml do not bind, in fourteen tries with signoff 1.6d | a fault of the command; `check_targets` holds the SDC to the rev B budgets in its place |
 | `slow_core_invalidate` | after a fabric reset, INVALIDATE reads 0 while a further walk is pending with the core clock slower than about 267 MHz, and a start written just after a read of 0 can be ignored, seen from about 385 MHz down; the wait of the integration notes, section 10.1, applies after every fabric reset at every clock ratio | after a fabric reset cuts a walk, the old walk's acknowledge ends the next request; the RTL is not changed for it |
