@@ -125,8 +125,14 @@ by the fetch queue registers that the balance moved up.
 =======================
 
 The sign-off of this database was started at 09:28 UTC (``make
-signoff-reva``, ``-j 1``) and had not ended when this record was last
-written. Its ``rebuilt`` check fails, as it must until views/reva holds
-run 29's views. With +0.3 ps of setup in the flow's own reading, against
+signoff-reva``, ``-j 1``) and had not ended at 10:16 UTC, when this record
+was last written; the session's end stops it. By then ``lock``, ``size``,
+``structure``, ``design``, ``equiv`` (830 s), ``placement`` (1,052 s),
+``grid`` (2,452 s) and ``lvs`` (2,816 s) had passed, ``frozen`` and
+``antenna`` had nothing to judge, and ``rebuilt`` had failed (1 of 4 items),
+as it must until views/reva holds run 29's views. The slack, clocks,
+electrical, drc, gatesim and remaining checks had not reported, and its
+peak memory was not read to its end (``signoff`` at 25.1 GB at 10:16 UTC,
+20.4 GiB left). With +0.3 ps of setup in the flow's own reading, against
 +9.3 ps in run 27, whether the sign-off's slack check passes is not known.
 Rev B has not been laid out on it.
